@@ -1,0 +1,456 @@
+Pilot acquisition bank: specification
+=====================================
+
+The pilot acquisition bank (``pab``) measures timing, polarization skew and
+residual dispersion from the pilot tones of the 16 digital subcarriers of one
+wavelength, in both polarizations. It captures a 64-bin pilot spectrum for
+each of the 32 streams, correlates each stream with its QPSK pilot through a
+64-point IFFT, finds and interpolates the correlation peak, and fits delay
+against subcarrier frequency in each polarization. Once per block it sends the
+equalizer controller the two intercepts (common timing), their difference
+(skew) and the two slopes (residual dispersion).
+
+It is one flat ASAP7 block clocked at 1.125 GHz. A 512-bit bus of the top
+level crosses it west to east through two register stages. Ports and
+registers are in doc/interface.rst.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Job
+   * - ``pab_capture``
+     - Skid buffer, order check, bank filling; writes one 64-bit word into
+       each of the four columns of the filling bank per beat
+   * - ``pab_spectrum_store``
+     - Eight ``fakeram_256x64`` as two banks of four columns, with a bank read
+       mux per column that follows the lane reading it
+   * - ``pab_pilot_ref``
+     - One ``fakeram7_128x64`` with the two pilot sets, and the 8-deep symbol
+       delay for lane 1
+   * - ``pab_scheduler``
+     - Bank states, round-robin order of stream pairs, frame issue to the
+       lanes, pilot set and block number per block, APB slot on the pilot
+       memory
+   * - ``pab_engine``, ``pab_lane``
+     - ``LANES`` lanes (2 in this design); each lane derotates, transforms,
+       squares and finds the peak of one stream in 64 cycles
+   * - ``pab_fit``
+     - Takes lane records, writes the peak log, accumulates and scales the
+       fit, and sends the result beat
+   * - ``pab_peak_log``
+     - Two ``fakeram_256x64``, one per polarization
+   * - ``pab_apb_bridge``
+     - APB4 completer in the ``pclk`` domain and the request and acknowledge
+       crossing
+   * - ``pab_regs``
+     - Register file, memory windows and interrupt in the ``core_clk`` domain
+   * - ``pab_pass_through``
+     - Two 512-bit register stages
+   * - ``pab_sram_256x64``, ``pab_sram_128x64``, ``pab_clock_gate``,
+       ``pab_sync``, ``pab_reset_sync``
+     - Wrappers for the macros, the ICG cell, synchronizers and reset
+       synchronizers
+
+Datapath arithmetic
+-------------------
+
+This section fixes every rounding, so that the reference model
+(``model/pab_model.py``) and the RTL agree bit for bit. Shifts of signed
+numbers are arithmetic, so ``>> 1`` rounds toward minus infinity.
+
+Bins and derotation
+~~~~~~~~~~~~~~~~~~~
+
+A bin is ``x + j*y`` with ``x`` and ``y`` signed 16-bit integers. The pilot
+symbol of the stream and bin is ``p = a + j*b`` with ``a = 1 - 2*b0`` and
+``b = 1 - 2*b1`` (doc/interface.rst, pilot memory). The lane multiplies the bin
+by the conjugate of the symbol::
+
+    re = a*x + b*y
+    im = a*y - b*x
+
+Both are 18-bit signed. Their magnitude never exceeds 65,536, because the
+symbol's magnitude is the square root of 2.
+
+IFFT
+~~~~
+
+The 64-point inverse transform is a decimation-in-time radix-2^2 transform
+with bit-reversed input and natural-order output, scaled by one half in each
+of its six stages so that it equals ``numpy.fft.ifft`` up to rounding. We
+describe it on an array ``A[0..63]`` of complex numbers with 18-bit signed
+parts. The lane's single-path delay-feedback pipeline performs exactly these
+operations in this order, one element per cycle.
+
+1. ``A[p] = D[bitrev6(p)]``, where ``D[n]`` is derotated bin ``n``. The lane
+   reads its stream in this order.
+2. For stage ``s`` from 0 to 5, with ``h = 2^s``:
+
+   a. Before stage 2 apply twiddle ``T1`` to every element and before stage
+      4 apply twiddle ``T2`` (below).
+   b. For every ``p`` with bit ``s`` of ``p`` clear, take ``u = A[p]`` and
+      ``v = A[p+h]``. In stages 1, 3 and 5, if bit ``s-1`` of ``p`` is set,
+      replace ``v`` by ``j*v``, that is ``(re, im) -> (-im, re)``.
+   c. ``A[p] = (u + v) >> 1`` and ``A[p+h] = (u - v) >> 1``, on real and
+      imaginary parts separately.
+
+3. ``A[n]`` is the correlation at lag ``n``.
+
+The twiddles multiply element ``p`` by ``W^e`` with ``W = exp(+2*pi*j/64)``:
+
+* ``T1``: ``e = 4 * (p % 4) * (p3 + 2*p2)``
+* ``T2``: ``e = (p % 16) * (p5 + 2*p4)``
+
+where ``pk`` is bit ``k`` of ``p``. The table holds ``c = R(16384 *
+cos(2*pi*e/64))`` and ``s = R(16384 * sin(2*pi*e/64))``, with ``R`` rounding
+half away from zero, as 16-bit signed numbers. The product is::
+
+    re' = (re*c - im*s + 8192) >> 14
+    im' = (re*s + im*c + 8192) >> 14
+
+An element with ``e = 0`` passes unchanged, which the formula gives as well.
+No value leaves 18 bits: the transform does not increase the magnitude
+beyond the input's 65,536 by more than its rounding.
+
+Magnitude and peak
+~~~~~~~~~~~~~~~~~~
+
+The magnitude of lag ``n`` is ``m[n] = (re^2 + im^2) >> 2``, unsigned 32-bit.
+It is the squared magnitude, so ratios of ``m`` are squares of amplitude
+ratios.
+
+* The peak lag ``L`` is the lowest lag with the largest ``m``.
+* Its neighbours are ``m[(L-1) % 64]`` and ``m[(L+1) % 64]`` (lags 63 and 0
+  are neighbours).
+* The next-highest magnitude ``next`` is the largest ``m[n]`` over lags ``n``
+  not in ``{L-1, L, L+1}`` modulo 64. The hardware keeps the four largest
+  magnitudes seen, which always include it.
+
+The fraction is the vertex of the parabola through the peak and its
+neighbours. With ``left = m[L-1]``, ``right = m[L+1]``::
+
+    num = right - left
+    den = 2*m[L] - left - right          (never negative)
+    q   = floor(|num| * 512 / den)       (0 to 512)
+    frac = sign(num) * q                 (units of 2^-10 lag)
+
+When ``den`` is 0 the fraction is 0 and the stream's ``flat`` flag is set. The
+lane computes ``q`` with a restoring divider, one quotient bit per cycle.
+
+The stream's delay is ``delay = ((L << 10) + frac) mod 2^16``, read as a
+signed 16-bit number. Lags 32 to 63 therefore stand for -32 to -1, and the
+delay of every stream lies in [-32, 32) lags with 10 fraction bits.
+
+Fit
+~~~
+
+Each polarization is fitted separately over its 16 streams. The first record
+of the polarization in the block (subcarrier ``start``) is the reference
+``ref``. Every delay, ``ref``'s own included, enters the sums as its
+difference from ``ref``, wrapped to 16 bits::
+
+    d_k   = (delay_k - ref) mod 2^16, signed
+    x_k   = 2k - 15
+    S_d   = sum of d_k                       (20-bit signed)
+    S_xd  = sum of x_k * d_k                 (24-bit signed)
+    intercept = (ref + (S_d >> 4)) mod 2^16, signed
+    slope     = (S_xd * 3084) >> 16           (24-bit signed)
+    skew      = (intercept_x - intercept_y) mod 2^16, signed
+
+The sum of ``x_k`` is 0 and the sum of its squares is 1,360, so the mean
+delay is ``S_d / 16`` and the least-squares slope is ``S_xd / 1360`` in Q6.10
+lags. 3,084 is ``2^16 * 64 / 1360`` rounded, which gives the slope in units
+of 2^-16 lag per unit of ``x``.
+
+Differences from ``ref`` keep the fit right wherever the delay lies. With
+subcarriers 0 to 7 at 31.8 lags and 8 to 15 at 32.2 lags (read as -31.8),
+the differences are 0 and 0.4, the intercept is 32.0 (read as -32.0) and the
+slope is about +0.0118 lags per unit of ``x``. Fitting the raw signed delays
+would give an intercept of 0 and a slope near -3.
+
+Result beat
+~~~~~~~~~~~
+
+After the last record of a block the fit sends the beat of
+doc/interface.rst: both intercepts, the skew, both slopes, the block number,
+the start subcarrier, the pilot set, the flat flags of each polarization and
+the capture loss flag. The loss flag is set when the capture lost a beat or
+a block after the previous result beat was sent (or after the reset).
+
+Scheduling
+----------
+
+Round-robin
+~~~~~~~~~~~
+
+Blocks are processed in the order they complete. Block 0 after a core reset
+starts at subcarrier 0, and each block starts one subcarrier after the
+previous one: ``start = block % 16``. A block's pairs are subcarriers
+``start, start+1, ...`` modulo 16. At two lanes lane 0 processes the X stream
+(``2k``) and lane 1 the Y stream (``2k+1``) of each subcarrier. At one lane the
+streams go through lane 0 in the order ``2k, 2k+1`` for each subcarrier.
+
+Frames
+~~~~~~
+
+A lane takes one bin per cycle, so a stream is a frame of 64 cycles. The
+scheduler issues lane 0's frames; lane 1 receives the same issue sequence
+eight cycles later. A frame's 64 cycles are never interrupted. Between frames
+the scheduler may leave gaps, and the lane's front end (derotation and IFFT)
+then holds its state. The delay-feedback IFFT needs the next frame to push a
+frame's last results out, so when no stream waits the scheduler issues one
+flush frame with zero data, whose results the lane drops. The back end
+(magnitude, peak, divider) runs whenever it holds valid data.
+
+Lane 0 reads bin ``n = bitrev6(t)`` in cycle ``t`` of its frame. The bin lies
+in column ``(n >> 1) % 4``, at address ``8s + (n >> 3)``, in half ``n % 2``.
+The column changes every eight cycles in the order 0, 2, 1, 3. Lane 1 reads
+the column that lane 0 read eight cycles earlier, which is always another
+column, even across a gap, because every group of eight reads is issued
+without a gap and two successive groups use different columns. Each read
+carries its own bank bit, so at a block boundary lane 1 finishes the old bank
+while lane 0 starts the new one.
+
+Both lanes need the pilot word of the same bin, lane 1 eight cycles later.
+The pilot memory is read once per issue and lane 1 takes its symbol from an
+8-deep delay. At a block boundary the delay still carries the old block's
+set.
+
+APB slot on the pilot memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pending APB access to the pilot memory makes the scheduler delay the next
+frame by one cycle and give that cycle to the access. The wait is at most
+one frame (64 cycles) whatever the lane count and arrival rate.
+
+Banks
+~~~~~
+
+A bank is free, filling, full or in use. The capture fills one bank at a
+time. A completed block marks its bank full, and the scheduler takes full
+banks in order. A bank becomes free after lane 1's last read of its last
+frame (lane 0's at one lane). The capture stalls, with ``pilot_ready`` low,
+only when it has completed a block and neither bank is free.
+
+Throughput and latency
+----------------------
+
+At two lanes a block of 16 stream pairs takes 16 x 64 = 1,024 cycles of
+issue with no gap between pairs or blocks. Offered back to back, blocks
+leave one per 1,024 cycles, which the testbench reports as
+``block_interval_cycles``. At one lane a block takes 2,048 cycles.
+
+The budget below counts from the edge that transfers a block's last beat to
+the edge at which ``result_valid`` rises, for a block that finds the engine
+idle at two lanes. The testbench reports the largest such figure as
+``result_latency_cycles``; the limit is 1,200.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step after the last beat
+     - Cycles
+   * - Skid buffer, input register, store write, bank full, first issue
+     - 5
+   * - 16 stream pairs
+     - 1,024
+   * - Lane 1 offset
+     - 8
+   * - Store read, column register, lane mux
+     - 3
+   * - Derotation
+     - 1
+   * - IFFT, 63 cycles of delay lines and stage registers
+     - 72
+   * - Magnitude
+     - 3
+   * - Peak close and divider
+     - 14
+   * - Fit, scaling and result register
+     - 8
+   * - Total
+     - 1,138
+
+The 62 cycles of margin belong to the IFFT and divider pipelines. A stage
+that needs more is paid for elsewhere in this table. The IFFT's last 63
+cycles overlap the flush frame, which the scheduler issues at once when no
+block waits.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 18 38
+
+   * - Memory
+     - Macros
+     - Word
+     - Users
+   * - Spectrum store
+     - 8 x ``fakeram_256x64``
+     - two bins
+     - capture writes the filling bank, lanes read the other
+   * - Pilot reference
+     - 1 x ``fakeram7_128x64``
+     - one bin, 32 streams
+     - engine reads, APB reads and writes in a freed cycle
+   * - Peak log
+     - 2 x ``fakeram_256x64``
+     - one record
+     - fit writes once per stream, APB reads
+
+Every macro is single ported with one address. Its inputs come from
+registers placed at its pins and its read data go to a register within a few
+microns. The clock-to-output is 218 ps in the macro's typical-only view and
+240 ps with the 10% derate that sign-off applies to it. The macros have no
+write mask. The kit's ``fakeram7_128x64`` has an empty model, so
+``sim/fakeram7_128x64.sv`` models it, and ``sim/fakeram_256x64.sv`` models
+the larger macro with plain writes (the kit's model ORs new data into the
+old).
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` runs everything except the APB bridge. Its tree is driven from
+the south edge. The SRAM clock pins hang about 80 ps ahead of the register
+leaves, which removes hold buffers at the macro inputs and gives the read
+paths that time back. The pass-through registers and all port registers sit
+on balanced leaves, because sign-off holds registers on port paths to 5% of
+the period (44 ps) around the mean arrival.
+
+The APB bridge runs on ``pclk``. An access crosses to ``core_clk`` by a
+four-phase request and acknowledge through three-stage synchronizers. The
+address, write data and control are held stable in ``pclk`` registers while
+the request is high, and the read data return in a ``core_clk`` register
+without reset that is stable while the acknowledge is high. Each crossing
+path is bounded by ``set_max_delay`` of one core period with its hold check
+removed.
+
+Each reset is synchronized by three flip-flops in its own domain at both
+assertion and release. The synchronizer's output resets ``pilot_ready``
+directly; the rest of the core is reset from a fourth flip-flop, one cycle
+later. Every other register has a synchronous reset or none, so every
+register becomes a scan flip-flop. In scan modes (``test_mode`` high) the
+internal resets follow the reset ports directly.
+
+We synchronize the assertion as well as the release because the demux keeps
+running while this block is reset. An asynchronous assertion would drop
+``pilot_ready`` at any time inside the demux's setup window, so that some of
+its flip-flops see the beat accepted and others do not, and its beat counter
+and data pointer could disagree. The same edge would also reach the inputs of
+synchronously reset registers such as ``result_valid``. With synchronized
+assertion no port changes between clock edges, and no beat is accepted while
+the logic behind ``pilot_ready`` is in reset, because ``pilot_ready`` falls
+one cycle before that logic is reset and rises one cycle after it is
+released.
+
+The core's reset state crosses to the bridge through a ``pab_sync``. The
+minimum low time of ``core_rst_n`` is 20 ns, two ``pclk`` periods, so that
+the bridge sees every core reset. The minimum low time of ``presetn`` is also
+20 ns, so that its own synchronizer samples it. The core needs no copy of the
+APB reset state: the bridge resets its request low, and the core drops its
+acknowledge when it sees the request low.
+
+Clock gating uses the ICG cell behind ``pab_clock_gate``, with its test
+enable on ``scan_en``. Each lane has one gate, open while the lane has a
+frame in its front end or valid data in its back end. The capture data
+registers open on a transferred beat, and the fit opens on a record and
+while it forms the result. Each gate's enable is forced on while its
+domain's reset is asserted, because the registers behind it use synchronous
+resets and would otherwise keep their power-up state.
+
+Scan chains are stitched by location after placement, one clock domain each:
+chain 0 holds the ``pclk`` flip-flops and chains 1 to 9 the ``core_clk``
+flip-flops, about 1,500 at most each. No chain ends on the first stage of a
+synchronizer.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle, long side east-west, sized by the first
+synthesis at 46% utilization of standard cells and macros. The plan's
+estimate of about 48,000 instances (2 x 14,000 for the lanes, 2,000 for the
+pass-through, 7,000 for the tree and repair and the rest for capture, store
+control, scheduler, fit and registers) gives about 14,000 um2 with the
+macros, so a core near 250 x 125 um. The outline is fixed at RTL freeze.
+
+Regions
+~~~~~~~
+
+The pass-through bus keeps a band about 30 um tall across the middle of the
+core. With a core 125 um tall this leaves about 47 um on each side, enough
+for a 42 um macro with its 2 um halos. Stage 1 is a column of 512 registers
+at one third of the width and stage 2 a column at two thirds, bits in pin
+order. The band carries a partial placement blockage near the two columns so
+that the bus keeps its M4 and M6 tracks there, and admits lane and scheduler
+logic elsewhere. Each segment of about 83 um leaves over 250 ps of the 445 ps
+budgets.
+
+North of the band, the four store columns stand flush with the north core
+edge. Each is a face-to-face pair of its bank 0 and bank 1 macros, the left
+one mirrored so that both pin edges face the shared channel. The channel
+holds the column's address and write registers, its bank read mux and the
+capture registers of its bins, so write data stay local. The pilot data pins
+for bins ``2m`` and ``2m+1`` lie above column ``m`` and reach the channel over
+the macros on M5 and above. The two peak log macros stand at the west and east
+ends of the north half, which would otherwise be far emptier than the south.
+
+South of the band are lane 0 and lane 1 with the pilot macro between their
+inputs, the scheduler between the lanes, and the fit and results along the
+south edge. The APB bridge and register file sit at the south edge near the
+APB pins. Column read data (four 64-bit words after the bank mux) cross the
+band on M5 and M7. The scheduler sends one read address, with its bank bit,
+per lane, registered once at each column, so its fanout stays small.
+
+Pins
+~~~~
+
+The pass-through pins use every second M4 track (0.096 um pitch, room for
+312) and every second M6 track (0.128 um pitch, room for 234) on the west and
+east edges, at the same heights on both, bit 0 at the south end, so every bit
+runs straight. The east order is the east neighbour's, which is the same as
+the west order. North pins carry the pilot link and lock status, bins above
+their columns. South pins carry results, interrupt, APB, clocks, resets and
+test.
+
+Power
+~~~~~
+
+The grid uses M1 and M2 rails, M5 and M6 straps and M7 straps, which are the
+block's VDD and VSS pins, because M8 and M9 belong to the top. M5 straps
+cross the macros' M4 rails. The static drop limit is 3% of each rail, fed at
+the crossings of the top's M8 straps with our M7 pins (doc/integration.rst).
+Signal routing stops at M7.
+
+ECO readiness
+-------------
+
+Both ECOs are designed in now. Each adds or moves at most 250 instances,
+keeps the clock tree, macros, pins and pass-through registers, and puts new
+flip-flops on existing clock leaves and scan chains.
+
+* Peak qualification. The lanes already pass each stream's peak and
+  next-highest magnitudes to ``pab_fit``, next to each polarization's fit
+  update. The ratio is defined on amplitude, and the magnitudes are squared,
+  so the compare uses the squared factors: the settings 2x, 2.5x, 3x and 4x
+  accept a peak when ``peak > 4*next``, ``peak > 6.25*next``, ``peak >
+  9*next`` and ``peak > 16*next``. Each factor is a sum of at most three
+  shifted copies of ``next`` (``6.25 = 4 + 2 + 0.25``), so the compare is
+  three adders and a comparator on 34 bits. ``CTRL.ratio`` and result bits
+  ``[121:120]`` are reserved for it.
+* Scheduler priority. The registered ``lock_status`` already passes the
+  scheduler on its way to ``pab_regs``, and the scheduler's start subcarrier
+  is one register loaded at each block start.
+
+The placement keeps about 10% free sites around ``pab_fit`` and the scheduler
+for new cells.
