@@ -142,6 +142,13 @@ neighbours. With ``left = m[L-1]``, ``right = m[L+1]``::
 When ``den`` is 0 the fraction is 0 and the stream's ``flat`` flag is set. The
 lane computes ``q`` with a restoring divider, one quotient bit per cycle.
 
+Note that a parabola through squared magnitudes is biased toward the nearest
+lag. For one clean path the model reads a true fraction of 0.225 lag as
+0.013 and 0.4 as 0.123, while fractions near 0 and 0.5 come out right
+(``tests/test_model.py`` runs the estimator against its floating-point
+form). The intercepts and the skew carry the same bias. A flat peak can only
+occur at lag 0, because the lowest lag wins a tie.
+
 The stream's delay is ``delay = ((L << 10) + frac) mod 2^16``, read as a
 signed 16-bit number. Lags 32 to 63 therefore stand for -32 to -1, and the
 delay of every stream lies in [-32, 32) lags with 10 fraction bits.
@@ -170,7 +177,7 @@ of 2^-16 lag per unit of ``x``.
 Differences from ``ref`` keep the fit right wherever the delay lies. With
 subcarriers 0 to 7 at 31.8 lags and 8 to 15 at 32.2 lags (read as -31.8),
 the differences are 0 and 0.4, the intercept is 32.0 (read as -32.0) and the
-slope is about +0.0118 lags per unit of ``x``. Fitting the raw signed delays
+slope is about +0.0188 lags per unit of ``x``. Fitting the raw signed delays
 would give an intercept of 0 and a slope near -3.
 
 Result beat
