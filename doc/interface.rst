@@ -147,8 +147,10 @@ beat:
 * Inside a block the next beat must carry the current tag while the current
   stream has fewer than eight beats, and the next tag after that.
 * A beat that breaks this order ends the block. The partial block is
-  discarded, ``LOSS.blocks`` counts one, and later beats are dropped until the
-  next block start (which may be the breaking beat itself).
+  discarded and ``LOSS.blocks`` counts one. The breaking beat is then handled
+  as a beat outside a block: it starts the next block if it can, and is
+  otherwise dropped and counted in ``LOSS.beats``, like the beats after it up
+  to the next block start.
 * A beat that arrives outside a block is dropped and counted in
   ``LOSS.beats``.
 
@@ -395,10 +397,22 @@ between two blocks.
 Resets
 ------
 
-Both resets are active low and are synchronized at assertion and at release.
-A reset takes effect at the third rising edge of its clock after the port
-falls, and ends at the third rising edge after it rises. No port changes
-between clock edges because of a reset.
+Both resets are active low and are synchronized at assertion and at release,
+by three flip-flops, so no port changes between clock edges because of a
+reset. Counting the rising edges of ``core_clk`` from the first edge that
+samples ``core_rst_n`` low:
+
+* ``pilot_ready`` is low after edge 4,
+* the core registers take their reset values at edge 5, so ``result_valid``
+  and ``irq`` are low after it.
+
+Counting from the first edge that samples ``core_rst_n`` high, the core
+leaves reset at edge 4 and ``pilot_ready`` rises at edge 5. The APB bridge
+counts ``pclk`` edges in the same way from ``presetn``: its registers take
+their reset values at edge 5, and it leaves reset at edge 4 after
+``presetn`` rises. A beat transferred after ``core_rst_n`` falls, up to and including edge 4,
+is discarded with the reset, and so is every block whose result beat has not
+been sent by edge 5. A block that began with such a beat is lost.
 
 .. list-table::
    :header-rows: 1
