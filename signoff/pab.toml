@@ -1,0 +1,44 @@
+include = "signoff/pab.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/pab/1_synth.v"
+odb = "build/pab/final.odb"
+gds = "build/pab/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/pab_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pab_shift.sdc"]
+
+# Macros and their simulation models
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones and are stitched by location after placement"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["pprot"]
+reason = "APB4 protection attributes are accepted and ignored, as the interface specifies"
+
+[[allow]]
+what = "constant_output"
+names = ["result_data[120]", "result_data[121]", "result_data[122]", "result_data[123]", "result_data[124]", "result_data[125]", "result_data[126]", "result_data[127]"]
+reason = "reserved result bits: the two reject flags of peak qualification and six spare bits, 0 in this revision"
