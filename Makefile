@@ -1,0 +1,135 @@
+# pab build targets
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# ---------------------------------------------------------------------------
+# Implementation flow settings
+
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD := build/pab
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+
+# Each stage is redone when the content of its inputs changes, not their date (scripts/stamp.py).
+STAMP := python3 scripts/stamp.py
+OPENROAD := PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(BUILD) openroad -exit -no_init -threads $(NUM_CORES)
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Synthesis (OpenROAD-flow-scripts)
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS := TMPDIR=/tmp $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+	RESULTS_DIR=$(CURDIR)/$(BUILD) LOG_DIR=$(CURDIR)/$(LOGS) \
+	REPORTS_DIR=$(CURDIR)/$(BUILD)/reports OBJECTS_DIR=$(CURDIR)/$(BUILD)/objects \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+RTL := rtl/files.f $(sort $(wildcard rtl/*.sv rtl/*.svh))
+
+.PHONY: synth
+synth: $(BUILD)/1_synth.odb
+
+$(BUILD)/1_synth.odb: $(STAMPS)/synth
+	$(ORFS) clean_synth
+	$(ORFS) synth
+	python3 scripts/synth_units.py $(BUILD)/reports/synth_stat.txt | tee $(BUILD)/reports/synth_units.txt
+
+$(STAMPS)/synth: FORCE
+	@$(STAMP) $@ flow/config.mk $(RTL) --text "$(DONT_USE_CELLS)"
+
+# ---------------------------------------------------------------------------
+# Floorplan and power grid
+
+.PHONY: floorplan
+floorplan: $(BUILD)/3_pdn.odb
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(LOGS)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(LOGS)/2_floorplan.log
+
+$(STAMPS)/floorplan: $(BUILD)/1_synth.odb FORCE
+	@$(STAMP) $@ $< flow/load.tcl flow/floorplan.tcl flow/pins.tcl constraints/pab_func.sdc
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(LOGS)/3_pdn.log
+
+$(STAMPS)/pdn: $(BUILD)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/load.tcl flow/pdn.tcl constraints/pab_func.sdc
+
+# ---------------------------------------------------------------------------
+# Scan and placement
+
+.PHONY: place
+place: $(BUILD)/6_placed.odb
+
+$(BUILD)/4_scan_replace.odb: $(STAMPS)/scan_replace
+	SCAN_STEP=replace $(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/4_scan_replace.log
+
+$(STAMPS)/scan_replace: $(BUILD)/3_pdn.odb FORCE
+	@$(STAMP) $@ $< $(BUILD)/1_2_yosys.v flow/load.tcl flow/scan.tcl constraints/pab_func.sdc
+
+$(BUILD)/5_1_global_place.odb: $(STAMPS)/global_place
+	PLACE_STEP=global $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/5_1_global_place.log
+
+$(STAMPS)/global_place: $(BUILD)/4_scan_replace.odb FORCE
+	@$(STAMP) $@ $< flow/load.tcl flow/place.tcl constraints/pab_func.sdc
+
+$(BUILD)/5_2_scan_stitch.odb: $(STAMPS)/scan_stitch
+	SCAN_STEP=stitch $(OPENROAD) flow/scan.tcl 2>&1 | tee $(LOGS)/5_2_scan_stitch.log
+
+$(STAMPS)/scan_stitch: $(BUILD)/5_1_global_place.odb FORCE
+	@$(STAMP) $@ $< $(BUILD)/1_2_yosys.v flow/load.tcl flow/scan.tcl constraints/pab_func.sdc
+
+$(BUILD)/6_placed.odb: $(STAMPS)/placed
+	PLACE_STEP=detail $(OPENROAD) flow/place.tcl 2>&1 | tee $(LOGS)/6_placed.log
+
+$(STAMPS)/placed: $(BUILD)/5_2_scan_stitch.odb FORCE
+	@$(STAMP) $@ $< flow/load.tcl flow/place.tcl constraints/pab_func.sdc
+
+# ---------------------------------------------------------------------------
+# Checks of the placed design
+
+# Constraints and taps by the sign-off command, before routing
+SIGNOFF_CONFIG ?= signoff/pab.toml
+
+.PHONY: early
+early: $(BUILD)/6_placed.odb
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/pab.early -j $(NUM_CORES)
+
+# Cell density and global-route overflow by region, for the run record
+.PHONY: congestion
+congestion: $(BUILD)/6_placed.odb
+	$(OPENROAD) flow/congestion.tcl 2>&1 | tee $(LOGS)/6_congestion.log
+
+# Floorplan and scan targets that the sign-off command does not measure
+CHECK_FLOORPLAN := openroad -python scripts/check_floorplan.py
+
+.PHONY: check-floorplan
+check-floorplan: $(BUILD)/6_placed.odb
+	$(CHECK_FLOORPLAN) $<
+
+# The check must fail on a bad input, and for the reason given: once with a chain count that the design does not
+# have, and once on a copy of the placed database in which pass_out[100] is one M4 pitch off pass_in[100].
+CHECK_TEST := build/flow/check
+
+.PHONY: test-check-floorplan
+test-check-floorplan: $(BUILD)/6_placed.odb
+	@mkdir -p $(CHECK_TEST)
+	if $(CHECK_FLOORPLAN) $< --chains 9 > $(CHECK_TEST)/chains.txt 2>&1; then exit 1; fi
+	grep '^FAIL exactly 9 chains' $(CHECK_TEST)/chains.txt
+	printf '%s\n' 'read_db $<' \
+		'set box [lindex [[lindex [[[ord::get_db_block] findBTerm {pass_out[100]}] getBPins] 0] getBoxes] 0]' \
+		'place_pin -pin_name {pass_out[100]} -layer [[$$box getTechLayer] getName] -pin_size {0.192 0.032} \
+			-location [list [expr {[$$box xMax] / 1000.0}] [expr {([$$box yMin] + [$$box yMax]) / 2000.0 + 0.048}]] \
+			-force_to_die_boundary' \
+		'write_db $(CHECK_TEST)/moved_pin.odb' | openroad -no_init -exit
+	if $(CHECK_FLOORPLAN) $(CHECK_TEST)/moved_pin.odb > $(CHECK_TEST)/moved_pin.txt 2>&1; then exit 1; fi
+	grep '^FAIL pass-through bits in order' $(CHECK_TEST)/moved_pin.txt
+include flow/backend.mk
