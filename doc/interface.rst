@@ -431,10 +431,12 @@ been sent by edge 5. A block that began with such a beat is lost.
        ends accesses with ``pslverr``.
    * - ``presetn``
      - 20 ns (two ``pclk`` periods)
-     - The APB bridge returns to idle with ``pready`` high and ``pslverr``
-       low, and the pilot write holding register and the kept read half
-       clear. The core keeps working, and an access that the core has already
-       started completes in the core but is not reported.
+     - The APB bridge returns to idle with ``pslverr`` low and holds
+       ``pready`` low until it leaves reset, so an access that starts before
+       then waits and completes normally afterwards. The pilot write holding
+       register and the kept read half clear. The core keeps working, and an
+       access that the core has already started completes in the core but is
+       not reported.
    * - both
      - 20 ns each
      - Both effects. The resets may start and end in any order.
@@ -450,9 +452,11 @@ The rules at the crossing are:
 * After its own reset the core starts an access only after it has seen the
   request low. So an access is never performed twice, and the bus never
   hangs.
-* The first access after either reset ends completes normally once the
-  bridge sees the core out of reset, about four ``pclk`` cycles after
-  ``core_rst_n`` rises. An access that starts earlier ends with ``pslverr``.
+* After ``presetn`` rises, an access in the first cycle waits until the
+  bridge leaves reset and then completes normally.
+* After ``core_rst_n`` rises, the bridge sees the core out of reset about
+  four ``pclk`` cycles later. An access that starts earlier ends with
+  ``pslverr``, and the first one after that completes normally.
 
 Meeting requests
 ----------------

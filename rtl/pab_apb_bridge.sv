@@ -1,7 +1,9 @@
 // APB4 completer on pclk. Each access is handed to the core registers by a
 // four-phase request and acknowledge, with the address, data and control held
 // in pclk registers while the request is high. The bridge ends an access with
-// pslverr when it sees the core in reset before the acknowledge.
+// pslverr when it sees the core in reset before the acknowledge. pready is
+// held low during our own reset, so an access that starts just after presetn
+// rises waits for the reset to end instead of completing unperformed.
 module pab_apb_bridge (
   input  logic        pclk,
   input  logic        rst,
@@ -33,14 +35,14 @@ module pab_apb_bridge (
   input  logic        core_in_reset
 );
 
-  logic setup;
+  logic       setup;
   logic [1:0] quiet;
-  logic launch;
-  logic launched;
-  logic answer;
-  logic refuse;
-  logic ack_seen;
-  logic core_reset_seen;
+  logic       launch;
+  logic       launched;
+  logic       answer;
+  logic       refuse;
+  logic       ack_seen;
+  logic       core_reset_seen;
 
   pab_sync u_ack_sync (
     .clk (pclk),
@@ -74,11 +76,11 @@ module pab_apb_bridge (
     end
   end
 
-  // When a request is dropped unanswered (our reset, or the core's) the
-  // core may still have acknowledged it. Such a late acknowledge is let
-  // through the synchronizer before the next request goes out.
+  // The core may still acknowledge a request that our reset dropped, so
+  // after a reset the first request waits until the acknowledge synchronizer
+  // has been low for three cycles.
   always_ff @(posedge pclk) begin
-    if (rst || apb_req && core_reset_seen) begin
+    if (rst) begin
       quiet <= 2'd0;
     end else if (ack_seen && quiet != 2'd3) begin
       quiet <= 2'd0;
@@ -87,12 +89,10 @@ module pab_apb_bridge (
     end
   end
 
-  // A transfer that overlaps our own reset ends at once with an error
-  // instead of completing without being performed
   always_ff @(posedge pclk) begin
     if (rst) begin
-      pready <= 1'b1;
-      pslverr <= 1'b1;
+      pready <= 1'b0;
+      pslverr <= 1'b0;
       launched <= 1'b0;
     end else if (refuse) begin
       pready <= 1'b1;
@@ -105,6 +105,9 @@ module pab_apb_bridge (
     end else if (answer) begin
       pready <= 1'b1;
       pslverr <= apb_err;
+      launched <= 1'b0;
+    end else if (!pready && !psel) begin
+      pready <= 1'b1;
       launched <= 1'b0;
     end else if (!pready) begin
       launched <= launched || launch;

@@ -54,8 +54,8 @@ module pab_fit (
   logic [31:0] in_next [2];
   logic [1:0]  in_flat;
 
-  logic [7:0]  log_write_addr [2];
-  logic [63:0] log_write_data [2];
+  logic [1:0][7:0]  log_write_addr;
+  logic [1:0][63:0] log_write_data;
 
   // Record and difference stages
   logic [1:0]  record_valid;
@@ -239,7 +239,9 @@ module pab_fit (
     end
   end
 
-  // Intercepts and partial sums of S_xd
+  // Intercepts and partial sums of S_xd. The sums, reference, header and
+  // flat flags are read in place, because the next block's first record comes
+  // at least 56 cycles after this block's last one.
   always_ff @(posedge gated_clk) begin
     if (form_go) begin
       for (int p = 0; p < 2; p++) begin

@@ -3,20 +3,20 @@
 // takes the next cycle without a write. Read data are registered beside each
 // macro and returned with a one-cycle log_done.
 module pab_peak_log (
-  input  logic        clk,
-  input  logic        rst,
+  input  logic             clk,
+  input  logic             rst,
 
   // Record writes from the fit, index 0 for X and 1 for Y
-  input  logic [1:0]  write_valid,
-  input  logic [7:0]  write_addr [2],
-  input  logic [63:0] write_data [2],
+  input  logic [1:0]       write_valid,
+  input  logic [1:0][7:0]  write_addr,
+  input  logic [1:0][63:0] write_data,
 
   // APB reads, held until log_done
-  input  logic        log_req,
-  input  logic        log_pol,
-  input  logic [7:0]  log_addr,
-  output logic        log_done,
-  output logic [63:0] log_rdata
+  input  logic             log_req,
+  input  logic             log_pol,
+  input  logic [7:0]       log_addr,
+  output logic             log_done,
+  output logic [63:0]      log_rdata
 );
 
   logic       read_busy;

@@ -55,6 +55,7 @@ module pab_regs (
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5041_4201;
+  localparam logic [5:0] SETTLE_CYCLES = 6'd48;
 
   // Register word offsets
   localparam logic [7:0] ID = 8'h00;
@@ -76,14 +77,15 @@ module pab_regs (
     ACK
   } state_t;
 
-  state_t state;
-  logic   req_seen;
-  logic   apb_reset_seen;
-  logic   armed;
-  logic   accept;
-  logic   dropped;
-  logic   stale;
-  logic   finish;
+  state_t     state;
+  logic       req_seen;
+  logic       apb_reset_seen;
+  logic [5:0] settle;
+  logic       armed;
+  logic       accept;
+  logic       dropped;
+  logic       stale;
+  logic       finish;
 
   // Core copies of the request
   logic [12:0] access_addr;
@@ -100,6 +102,7 @@ module pab_regs (
   logic        known_register;
   logic        error;
   logic [31:0] register_rdata;
+  logic [31:0] result_word [4];
   logic        write_ctrl;
   logic        clear_status;
 
@@ -130,11 +133,11 @@ module pab_regs (
   end
 
   // Handshake
-  assign accept = state == IDLE && armed && req_seen;
+  assign accept = state == IDLE && armed && settle == SETTLE_CYCLES && req_seen;
 
-  // The bridge drops its request before the acknowledge only when it was
-  // reset. The access still completes here but is neither acknowledged nor
-  // allowed to load the holding or kept halves.
+  // The bridge drops a request before our acknowledge only when it is reset.
+  // Such an access still completes here but is not acknowledged, and it
+  // clears the holding and kept halves instead of loading them.
   assign stale = dropped || !req_seen;
 
   always_ff @(posedge clk) begin
@@ -142,6 +145,18 @@ module pab_regs (
       armed <= 1'b0;
     end else if (!req_seen) begin
       armed <= 1'b1;
+    end
+  end
+
+  // The bridge refuses a request that it sent before it saw our reset at
+  // most about 45 ns after the reset began. We take no request until
+  // SETTLE_CYCLES (43 ns) after the reset ends, so such a request is never
+  // performed here.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle <= '0;
+    end else if (settle != SETTLE_CYCLES) begin
+      settle <= settle + 6'd1;
     end
   end
 
@@ -169,6 +184,10 @@ module pab_regs (
   assign in_pilot = access_addr[12:10] == 3'b001;
   assign in_log = access_addr[12:11] == 2'b01 || access_addr[12:11] == 2'b10;
 
+  for (genvar n = 0; n < 4; n++) begin : g_result_word
+    assign result_word[n] = result_data[32*n +: 32];
+  end
+
   always_comb begin
     known_register = 1'b1;
     register_rdata = '0;
@@ -179,10 +198,10 @@ module pab_regs (
       LOCK: register_rdata = {16'd0, lock_status};
       BLOCKS: register_rdata = {16'd0, blocks};
       LOSS: register_rdata = {lost_beats, lost_blocks};
-      RESULT0: register_rdata = result_data[31:0];
-      RESULT1: register_rdata = result_data[63:32];
-      RESULT2: register_rdata = result_data[95:64];
-      RESULT3: register_rdata = result_data[127:96];
+      RESULT0: register_rdata = result_word[0];
+      RESULT1: register_rdata = result_word[1];
+      RESULT2: register_rdata = result_word[2];
+      RESULT3: register_rdata = result_word[3];
       default: known_register = 1'b0;
     endcase
   end
@@ -199,7 +218,7 @@ module pab_regs (
                         access_strb[0];
 
   // Access sequence
-  assign finish = state == DECODE && (error || in_registers || access_write && !high_half || !access_write && high_half) ||
+  assign finish = state == DECODE && (error || in_registers || access_write != high_half) ||
                   state == PILOT && pilot_done ||
                   state == LOG && log_done;
 
@@ -217,9 +236,11 @@ module pab_regs (
           end
         end
         DECODE: begin
-          if (finish) begin
-            apb_ack <= !stale;
-            state <= stale ? IDLE : ACK;
+          if (finish && stale) begin
+            state <= IDLE;
+          end else if (finish) begin
+            apb_ack <= 1'b1;
+            state <= ACK;
           end else if (in_pilot) begin
             pilot_req <= 1'b1;
             state <= PILOT;
@@ -232,8 +253,12 @@ module pab_regs (
           if (finish) begin
             pilot_req <= 1'b0;
             log_req <= 1'b0;
-            apb_ack <= !stale;
-            state <= stale ? IDLE : ACK;
+          end
+          if (finish && stale) begin
+            state <= IDLE;
+          end else if (finish) begin
+            apb_ack <= 1'b1;
+            state <= ACK;
           end
         end
         default: begin
@@ -246,16 +271,12 @@ module pab_regs (
     end
   end
 
-  // Memory requests
-  always_ff @(posedge clk) begin
-    if (state == DECODE) begin
-      pilot_write <= access_write;
-      pilot_addr <= access_addr[9:3];
-      pilot_wdata <= {access_wdata, holding};
-      log_pol <= access_addr[12];
-      log_addr <= access_addr[10:3];
-    end
-  end
+  // Memory requests, held by the access registers
+  assign pilot_write = access_write;
+  assign pilot_addr = access_addr[9:3];
+  assign pilot_wdata = {access_wdata, holding};
+  assign log_pol = access_addr[12];
+  assign log_addr = access_addr[10:3];
 
   // Read data, held while the acknowledge is high
   always_ff @(posedge clk) begin
@@ -277,12 +298,19 @@ module pab_regs (
     end
   end
 
-  // Pilot write holding half and kept read half
+  // Pilot write holding half and kept read half, cleared by an APB reset.
+  // The holding half is part of a pending pilot write, so while one is
+  // pending the clear waits for that write to complete.
   always_ff @(posedge clk) begin
-    if (rst || apb_reset_seen) begin
+    if (rst || finish && stale) begin
       holding <= '0;
       kept <= '0;
-    end else if (!stale) begin
+    end else if (apb_reset_seen) begin
+      kept <= '0;
+      if (!pilot_req) begin
+        holding <= '0;
+      end
+    end else begin
       if (state == DECODE && !error && in_pilot && access_write && !high_half) begin
         holding <= access_wdata;
       end
