@@ -42,3 +42,9 @@ reason = "APB4 protection attributes are accepted and ignored, as the interface 
 what = "constant_output"
 names = ["result_data[120]", "result_data[121]", "result_data[122]", "result_data[123]", "result_data[124]", "result_data[125]", "result_data[126]", "result_data[127]"]
 reason = "reserved result bits: the two reject flags of peak qualification and six spare bits, 0 in this revision"
+
+# Power from the sustained workload, after the pilot set is loaded
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
