@@ -39,6 +39,7 @@ synth: $(BUILD)/1_synth.odb
 $(BUILD)/1_synth.odb: $(STAMPS)/synth
 	$(ORFS) clean_synth
 	$(ORFS) synth
+	cp $(BUILD)/1_2_yosys.v $(BUILD)/1_synth.v
 	python3 scripts/synth_units.py $(BUILD)/reports/synth_stat.txt | tee $(BUILD)/reports/synth_units.txt
 
 $(STAMPS)/synth: FORCE

@@ -1,6 +1,5 @@
 # pab pin placement, sourced by flow/floorplan.tcl after the macros are placed
 
-set tech [ord::get_db_tech]
 proc track_positions {layer_name axis} {
     set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
     if {$axis eq "y"} { return [$grid getGridY] }

@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner in the
+``func`` mode with the specification's derates and uncertainty; hold is the
+worst of the slow and fast corners. Before the clock tree the clocks are
+ideal. Each record in this folder gives the tool's lines behind its row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 11 10 11 10 10 14 10
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 001
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 79,359
+     - 17,790
+   * - 002
+     - detailed placement
+     - +71.4
+     - 0
+     - -14.2 (ideal)
+     - 0
+     -
+     - 77,645
+     - 18,782
+   * - 003
+     - clock tree, repair
+     - +3.0
+     - 0
+     - +8.9
+     -
+     -
+     -
+     -
+
+Records
+-------
+
+* ``001_first_synthesis.rst``: cell count by unit and the outline it sets.
+* ``002_first_placement.rst``: placed timing, worst paths, congestion by
+  region.
+* ``003_clock_tree.rst``: the SRAM clock branch, gate balancing, hold repair.
