@@ -133,4 +133,49 @@ test-check-floorplan: $(BUILD)/6_placed.odb
 		'write_db $(CHECK_TEST)/moved_pin.odb' | openroad -no_init -exit
 	if $(CHECK_FLOORPLAN) $(CHECK_TEST)/moved_pin.odb > $(CHECK_TEST)/moved_pin.txt 2>&1; then exit 1; fi
 	grep '^FAIL pass-through bits in order' $(CHECK_TEST)/moved_pin.txt
+
+# ---------------------------------------------------------------------------
+# Stage check for CI: constraints that match nothing, unconstrained endpoints,
+# illegal macros and unconnected supplies stop the flow.
+
+.PHONY: check-global-place check-placed
+check-global-place: $(BUILD)/5_1_global_place.odb
+	CHECK_DATABASE=5_1_global_place.odb $(OPENROAD) flow/check_stage.tcl 2>&1 | tee $(LOGS)/check_global_place.log
+
+check-placed: $(BUILD)/6_placed.odb
+	CHECK_DATABASE=6_placed.odb $(OPENROAD) flow/check_stage.tcl 2>&1 | tee $(LOGS)/check_placed.log
+
+# The stage check must fail on a constraint that names a missing register.
+.PHONY: test-check-stage
+STAGE_TEST := build/flow/stage_check
+test-check-stage: $(BUILD)/5_1_global_place.odb
+	@mkdir -p $(STAGE_TEST)
+	echo 'set_false_path -to [get_pins u_missing/stage1/D]' > $(STAGE_TEST)/unmatched.sdc
+	if CHECK_DATABASE=5_1_global_place.odb CHECK_EXTRA_SDC=$(STAGE_TEST)/unmatched.sdc $(OPENROAD) flow/check_stage.tcl \
+		> $(STAGE_TEST)/unmatched.txt 2>&1; then exit 1; fi
+	grep '^FAIL constraint matches nothing: get_pins u_missing/stage1/D' $(STAGE_TEST)/unmatched.txt
+
+# ---------------------------------------------------------------------------
+# Model, vectors and testbench
+
+.PHONY: test-model bench function
+test-model:
+	python3 -m pytest -q tests/test_model.py
+	python3 model/gen_cases.py --check
+
+# Every run of the bench, and pilot_load at one lane
+bench:
+	scripts/run_bench.sh
+
+# Bench, coverage and mutants by the sign-off command
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(NUM_CORES)
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+
+.PHONY: ci
+ci: test-model bench function check-global-place test-check-stage place check-placed check-floorplan \
+	test-check-floorplan early
+
 include flow/backend.mk
