@@ -139,8 +139,8 @@ test-check-floorplan: $(BUILD)/6_placed.odb
 # illegal macros and unconnected supplies stop the flow.
 
 .PHONY: check-global-place check-placed
-check-global-place: $(BUILD)/5_1_global_place.odb
-	CHECK_DATABASE=5_1_global_place.odb $(OPENROAD) flow/check_stage.tcl 2>&1 | tee $(LOGS)/check_global_place.log
+check-global-place: $(BUILD)/5_2_scan_stitch.odb
+	CHECK_DATABASE=5_2_scan_stitch.odb $(OPENROAD) flow/check_stage.tcl 2>&1 | tee $(LOGS)/check_global_place.log
 
 check-placed: $(BUILD)/6_placed.odb
 	CHECK_DATABASE=6_placed.odb $(OPENROAD) flow/check_stage.tcl 2>&1 | tee $(LOGS)/check_placed.log
@@ -148,10 +148,10 @@ check-placed: $(BUILD)/6_placed.odb
 # The stage check must fail on a constraint that names a missing register.
 .PHONY: test-check-stage
 STAGE_TEST := build/flow/stage_check
-test-check-stage: $(BUILD)/5_1_global_place.odb
+test-check-stage: $(BUILD)/5_2_scan_stitch.odb
 	@mkdir -p $(STAGE_TEST)
 	echo 'set_false_path -to [get_pins u_missing/stage1/D]' > $(STAGE_TEST)/unmatched.sdc
-	if CHECK_DATABASE=5_1_global_place.odb CHECK_EXTRA_SDC=$(STAGE_TEST)/unmatched.sdc $(OPENROAD) flow/check_stage.tcl \
+	if CHECK_DATABASE=5_2_scan_stitch.odb CHECK_EXTRA_SDC=$(STAGE_TEST)/unmatched.sdc $(OPENROAD) flow/check_stage.tcl \
 		> $(STAGE_TEST)/unmatched.txt 2>&1; then exit 1; fi
 	grep '^FAIL constraint matches nothing: get_pins u_missing/stage1/D' $(STAGE_TEST)/unmatched.txt
 
