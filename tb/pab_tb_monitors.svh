@@ -105,6 +105,13 @@
       check_monitor(!pready && !pslverr, $sformatf("pready or pslverr high in the APB reset: pready %b pslverr %b", pready, pslverr));
   end
 
+  // pslverr only in an access phase. Until presetn has taken effect the bridge may still show the
+  // answer to a transfer that the requester dropped with the reset, so those edges are left out.
+  always @(posedge pclk) begin
+    if (pclk_edges >= presetn_fall_pclk + 6 && !(psel && penable))
+      check_monitor(!pslverr, $sformatf("pslverr high outside an access phase: psel %b penable %b pready %b", psel, penable, pready));
+  end
+
   // irq is STATUS.result and CTRL.irq_enable, checked away from the events that change either
   always @(posedge core_clk) begin
     if (!core_reset_active && core_edges > core_rise_edge + 8 && core_edges >= irq_quiet_from &&

@@ -155,6 +155,10 @@
       wait_send_accepted(id, "latency block");
       wait_core(30);
       expect_status(1'b0, 1'b1, 1'b1, "STATUS while the engine runs");
+
+      // RESULTn keep the last beat while the fit takes the next block's records
+      wait_core(200);
+      expect_result_registers("RESULT while the next block runs");
       wait_send_result(id, "latency block");
       wait_core(8);
       check(irq, "irq is low after a result beat with CTRL.irq_enable set");
@@ -166,6 +170,10 @@
     end
     wait_results_done("latency");
     watch_ready = 1'b0;
+
+    // Every block here is followed by a flush frame, which must leave the last pair's records alone
+    for (int n = 0; n < 4; n++)
+      check_block_records(n, (n + 15) % 16, 1, "records of the pair before a flush frame");
 
     check(ready_low_cycles == 0, $sformatf("pilot_ready was low for %0d cycles with one block per 2048 cycles", ready_low_cycles));
     expect_status(1'b0, 1'b0, 1'b1, "STATUS when idle");
@@ -928,6 +936,8 @@
     check(!irq, "irq is high with CTRL.irq_enable clear");
     check(last_result[116], "the result of a block started with CTRL.pilot_set 1 shows set 0");
     expect_status(1'b1, 1'b0, 1'b1, "STATUS.set_in_use after a set 1 block");
+    reg_write(ADDR_CTRL, 32'h20, 4'hF, 1'b0, "CTRL set 0 while idle");
+    expect_status(1'b1, 1'b0, 1'b1, "STATUS.set_in_use keeps the last block's set while idle");
     reg_write(ADDR_CTRL, 32'h23, 4'hF, 1'b0, "CTRL irq on");
     wait_core(8);
     check(irq, "irq is low with STATUS.result and CTRL.irq_enable set");
@@ -973,7 +983,9 @@
     expect_read(pilot_addr(120, 1), 32'h6666_BBBB, 32'hFFFF_FFFF, "pilot memory kept through the core reset");
   endtask
 
-  // review: flat peaks, delays straddling zero and delays near half the lag range
+  // review: flat peaks, delays straddling zero, delays near half the lag range and the block whose
+  // X records turn on the rounding of the second twiddle
+  localparam int ROUNDING_BLOCK = 16;
 
   function automatic bit has_flat(int content);
     return result_lines[(content * 2) * 16][118:117] != 2'b00;
@@ -1065,6 +1077,7 @@
       chosen.push_back(zero_contents[i]);
     foreach (half_contents[i])
       chosen.push_back(half_contents[i]);
+    chosen.push_back(ROUNDING_BLOCK);
     foreach (chosen[i])
       ids.push_back(send_block(chosen[i], 1));
     wait_results_done("review");
@@ -1077,6 +1090,8 @@
         check_stream_records(n, 1'b0, 1'b1, 1'b0, $sformatf("review block %0d near zero", hist_content[n]));
       if (near_half_range(hist_content[n]) >= 4)
         check_stream_records(n, 1'b0, 1'b0, 1'b1, $sformatf("review block %0d near half range", hist_content[n]));
+      if (hist_content[n] == ROUNDING_BLOCK)
+        check_block_records(n, 0, 16, "review rounding block");
     end
     expect_status(1'b0, 1'b0, 1'b1, "STATUS after the review blocks");
     check(status_flat_model || flat_contents.size() == 0, "review: no result beat carried a flat flag");

@@ -1,9 +1,11 @@
 // Expected vectors from the reference model
 
-  logic [263:0] block_beats  [0:4095];
+  localparam int VECTOR_BLOCKS = 17;
+
+  logic [263:0] block_beats  [0:VECTOR_BLOCKS * 256 - 1];
   logic [63:0]  pilot_words  [0:127];
-  logic [127:0] result_lines [0:511];
-  logic [63:0]  record_lines [0:1023];
+  logic [127:0] result_lines [0:VECTOR_BLOCKS * 32 - 1];
+  logic [63:0]  record_lines [0:VECTOR_BLOCKS * 64 - 1];
 
   // Every file must hold the whole table, so a short or reordered file fails here
   task automatic load_vectors();

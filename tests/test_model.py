@@ -386,14 +386,14 @@ def read_hex(name, digits, count):
 
 
 def test_vectors_match_model():
-    blocks = read_hex("blocks.hex", 66, 16 * 256)
+    blocks = read_hex("blocks.hex", 66, gen_cases.BLOCKS * 256)
     pilot = read_hex("pilot.hex", 16, 128)
-    results = read_hex("results.hex", 32, 16 * 2 * 16)
-    records = read_hex("records.hex", 16, 16 * 2 * 32)
+    results = read_hex("results.hex", 32, gen_cases.BLOCKS * 2 * 16)
+    records = read_hex("records.hex", 16, gen_cases.BLOCKS * 2 * 32)
     text = (CASES / "blocks.txt").read_text().splitlines()
-    assert text[0] == gen_cases.HEADER and len(text) == 17
+    assert text[0] == gen_cases.HEADER and len(text) == gen_cases.BLOCKS + 1
 
-    for block in range(16):
+    for block in range(gen_cases.BLOCKS):
         streams = [[None] * pm.BINS for _ in range(pm.STREAMS)]
         for line in range(256):
             word = blocks[256 * block + line]
