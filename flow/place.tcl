@@ -81,6 +81,8 @@ if {$step eq "global"} {
     # Global placement, timing driven
     global_placement -timing_driven -routability_driven -density 0.60
 
+    # Timing-driven placement adds buffers, which need their supplies.
+    global_connect
     write_db $build_dir/5_1_global_place.odb
     exit
 }
@@ -151,4 +153,6 @@ set core [[ord::get_db_block] getCoreArea]
 puts $summary [format "utilization %.1f%%" [expr {100 * $area / ([$core dx] * double([$core dy]))}]]
 close $summary
 
+# Supplies of the tie cells, port buffers and repair buffers
+global_connect
 write_db $build_dir/6_placed.odb
