@@ -34,3 +34,123 @@ $(BUILD)/9_route.odb: $(STAMPS)/route
 
 $(STAMPS)/route: $(BUILD)/8_grt.odb FORCE
 	@$(STAMP) $@ $< flow/load.tcl flow/route.tcl constraints/pab_func.sdc --text "threads $(BACKEND_CORES)"
+
+# ---------------------------------------------------------------------------
+# Fill, final database and GDS
+
+.PHONY: final
+final: $(BUILD)/final.gds
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(STAMPS)/finish
+	$(BACKEND) flow/finish.tcl 2>&1 | tee $(LOGS)/final.log
+
+$(STAMPS)/finish: $(BUILD)/9_route.odb FORCE
+	@$(STAMP) $@ $< flow/load.tcl flow/finish.tcl constraints/pab_func.sdc --text "threads $(BACKEND_CORES)"
+
+# The layer map and technology are the platform's. Their LEF paths count from the DEF's folder, so the run-time copy
+# is written for build/pab.
+KLAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD)
+
+# The kit ships no layout of the SRAM macros, which stay empty cells, as in the platform's own flow.
+$(BUILD)/final.gds: $(BUILD)/final.def $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=pab -rd in_def=$(BUILD)/final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/final_gds.log
+
+# ---------------------------------------------------------------------------
+# Static IR feed points
+
+# The top's M8 straps run every 21.6 um for each net (two M7 pitches of ours).
+TOP_M8_PITCH := 21.6
+
+.PHONY: power-sources
+power-sources: signoff/pab_power.toml
+
+signoff/pab_power.toml: $(BUILD)/final.odb scripts/power_sources.py
+	openroad -python scripts/power_sources.py $< $@ --pitch $(TOP_M8_PITCH)
+
+# ---------------------------------------------------------------------------
+# Checks of the final layout that the sign-off command does not make
+
+CHECK_SESSION := PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -threads $(BACKEND_CORES)
+CHECKS := $(BUILD)/checks
+FINAL := DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef
+
+# Each corner and mode is a session of its own, and every one runs before the verdict.
+.PHONY: check-clock-slew
+check-clock-slew: $(BUILD)/final.odb $(BUILD)/final.spef
+	@mkdir -p $(CHECKS)
+	status=0; \
+	for corner in slow typical fast; do \
+		for mode in func shift; do \
+			$(FINAL) CORNER=$$corner MODE=$$mode $(CHECK_SESSION) scripts/check_clock_slew.tcl \
+				> $(CHECKS)/clock_slew_$${corner}_$${mode}.log 2>&1 || status=1; \
+			sed -n '/^Corner/,$$p' $(CHECKS)/clock_slew_$${corner}_$${mode}.log; \
+		done; \
+	done; \
+	exit $$status
+
+.PHONY: check-pass-skew
+check-pass-skew: $(BUILD)/final.odb $(BUILD)/final.spef
+	@mkdir -p $(CHECKS)
+	status=0; \
+	for corner in slow typical fast; do \
+		$(FINAL) CORNER=$$corner $(CHECK_SESSION) scripts/check_pass_skew.tcl \
+			> $(CHECKS)/pass_skew_$$corner.log 2>&1 || status=1; \
+		sed -n '/registers, mean arrival/,$$p' $(CHECKS)/pass_skew_$$corner.log; \
+	done; \
+	exit $$status
+
+.PHONY: check-vt
+check-vt: $(BUILD)/final.odb
+	openroad -python scripts/check_vt.py $<
+
+# Each check must fail on a bad input, and for the reason given: the clock slew check on a copy of the final
+# database whose pilot macro clock buffer is a BUFx2, the skew check on a copy with four BUFx4 ahead of the clock pin
+# of the first register of pass_in[100], and the Vt check with a cap of 5% SLVT.
+CHECK_TEST := $(CHECKS)/test
+
+.PHONY: test-backend-checks
+test-backend-checks: $(BUILD)/final.odb $(BUILD)/final.spef
+	@mkdir -p $(CHECK_TEST)
+	printf '%s\n' 'read_db $(BUILD)/final.odb' \
+		'set buffer [[ord::get_db_block] findInst sram_clock_u_pilot_ref_u_sram_u_macro]' \
+		'$$buffer swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]' \
+		'write_db $(CHECK_TEST)/weak_sram_clock.odb' | openroad -no_init -exit
+	if DATABASE=$(CHECK_TEST)/weak_sram_clock.odb SPEF=$(BUILD)/final.spef CORNER=typical MODE=func \
+		$(CHECK_SESSION) scripts/check_clock_slew.tcl > $(CHECK_TEST)/clock_slew.txt 2>&1; then exit 1; fi
+	grep '^FAIL typical func u_pilot_ref/u_sram/u_macro/clk' $(CHECK_TEST)/clock_slew.txt
+	printf '%s\n' 'read_db $(BUILD)/final.odb' \
+		'set block [ord::get_db_block]' \
+		'proc first_register {net} {' \
+		'    foreach iterm [$$net getITerms] {' \
+		'        if {[$$iterm getIoType] ne "INPUT"} continue' \
+		'        set inst [$$iterm getInst]' \
+		'        if {[string match SDFH* [[$$inst getMaster] getName]]} { return $$inst }' \
+		'        if {[regexp {^(BUF|INV)} [[$$inst getMaster] getName]]} { return [first_register [[$$inst findITerm Y] getNet]] }' \
+		'    }' \
+		'}' \
+		'set clock [[first_register [[$$block findBTerm {pass_in[100]}] getNet]] findITerm CLK]' \
+		'for {set pad 0} {$$pad < 4} {incr pad} {' \
+		'    set buffer [odb::dbInst_create $$block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] skew_pad_$$pad]' \
+		'    set net [odb::dbNet_create $$block skew_pad_$$pad]' \
+		'    [$$buffer findITerm A] connect [$$clock getNet]' \
+		'    $$clock disconnect' \
+		'    $$clock connect $$net' \
+		'    [$$buffer findITerm Y] connect $$net' \
+		'    $$buffer setLocation {*}[[$$clock getInst] getLocation]' \
+		'    $$buffer setPlacementStatus PLACED' \
+		'}' \
+		'write_db $(CHECK_TEST)/late_pass_register.odb' | openroad -no_init -exit
+	if DATABASE=$(CHECK_TEST)/late_pass_register.odb SPEF=$(BUILD)/final.spef CORNER=typical \
+		$(CHECK_SESSION) scripts/check_pass_skew.tcl > $(CHECK_TEST)/pass_skew.txt 2>&1; then exit 1; fi
+	grep '^FAIL typical pass_stage_1 ' $(CHECK_TEST)/pass_skew.txt
+	if openroad -python scripts/check_vt.py $< --max-slvt 5 > $(CHECK_TEST)/vt.txt 2>&1; then exit 1; fi
+	grep '^FAIL SLVT share' $(CHECK_TEST)/vt.txt

@@ -31,6 +31,7 @@ if {$step eq "global"} {
     load_stage 7_cts.odb
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
+    read_sdc constraints/pab_func.sdc
 
     # Layers
     # M1 carries the cell pins and rails, and M8 and M9 belong to the top level, so signals use M2 to M7 and the
@@ -68,6 +69,11 @@ if {$step eq "global"} {
     repair_design
     repair_timing -setup -repair_tns 100 -verbose
     unset_case_analysis [get_ports {scan_en test_mode}]
+
+    # Input ports get 15 ps more hold margin. Their paths are one input buffer and a long wire, and in the first
+    # routed run extraction took up to 13 ps from the hold slack that this estimate gave them at the fast corner.
+    set_input_delay {*}[at_mean_arrival core_clk] -min -15 \
+        [get_ports {pass_in[*] pilot_valid pilot_data[*] pilot_stream[*] lock_status[*]}]
     repair_timing -hold -hold_margin 10 -verbose
     read_sdc constraints/pab_func.sdc
 
@@ -89,12 +95,9 @@ if {$step ne "detail"} {
 }
 load_stage 8_grt.odb
 
-# Detailed route on the global route's guides, which the database holds
-detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
-    -output_drc $reports/9_route_drc.rpt \
-    -verbose 1
+# Detailed route on the global route's guides, which the database holds, on the same layers
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $reports/9_route_drc.rpt -verbose 1
 set violations [drt::detailed_route_num_drvs]
 
 # ASAP7 has no antenna rules, so this only shows that the check ran.

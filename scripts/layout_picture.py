@@ -14,6 +14,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--layers", required=True, help="the platform's .lyp file")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--show", default="", help="layers to show as NUMBER:RRGGBB, with commas; default the platform's colours for all")
     arguments = parser.parse_args()
 
     for path in (arguments.gds, arguments.layers):
@@ -26,6 +27,18 @@ def main():
     view.set_config("text-visible", "false")
     index = view.load_layout(arguments.gds, True)
     view.load_layer_props(arguments.layers)
+    if arguments.show:
+        # Our own colours for the layers shown, each with a solid fill, so that routing density reads at a glance
+        view.clear_layers()
+        for entry in arguments.show.split(","):
+            number, colour = entry.split(":")
+            properties = lay.LayerPropertiesNode()
+            properties.source = f"{number}/0@1"
+            properties.fill_color = int(colour, 16)
+            properties.frame_color = int(colour, 16)
+            properties.dither_pattern = 0
+            properties.width = 0
+            view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_fit()
 

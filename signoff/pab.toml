@@ -1,4 +1,4 @@
-include = "signoff/pab.limits.toml"
+include = ["signoff/pab.limits.toml", "signoff/pab_power.toml"]
 design = "design.json"
 patience = 3
 
