@@ -44,6 +44,24 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - +8.9
      -
      -
+     - 82,155
+     -
+   * - 004
+     - global route
+     - +1.5
+     - 0
+     - -1.4
+     - 0
+     -
+     -
+     -
+   * - 004
+     - detailed route
+     - +18.7
+     - 0
+     - +1.2
+     - 0
+     - 0
      -
      -
 
@@ -54,3 +72,6 @@ Records
 * ``002_first_placement.rst``: placed timing, worst paths, congestion by
   region.
 * ``003_clock_tree.rst``: the SRAM clock branch, gate balancing, hold repair.
+* Run 004 (global and detailed route, from ``build/pab/reports/8_grt_*`` and
+  ``9_route_*``) has no record of its own yet. Its slack figures are the
+  flow's own estimates with its parasitics, not sign-off's extraction.
