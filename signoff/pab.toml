@@ -48,3 +48,26 @@ reason = "reserved result bits: the two reject flags of peak qualification and s
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# Crossings between pclk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.apb_req", "u_regs.apb_ack", "u_apb_bridge.apb_in_reset", "u_regs.core_in_reset"]
+reason = "the request, the acknowledge and each side's reset state are levels held until the other side answers, each through a three-stage pab_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.apb_addr", "u_apb_bridge.apb_wdata", "u_apb_bridge.apb_strb", "u_apb_bridge.apb_write"]
+reason = "held in pclk registers while the request is high; the core takes them only after its synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.apb_rdata", "u_regs.apb_err"]
+reason = "held in core registers while the acknowledge is high; the bridge takes them only after its synchronizer shows the acknowledge"
+
+# Reset ports
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset port enters only the first stage of its own domain's reset synchronizer"
