@@ -64,6 +64,15 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 0
      -
      -
+   * - 005
+     - sign-off, extracted
+     - +18.7
+     - 0
+     - -51.8 (shift)
+     - 0
+     - 0
+     - 78,985
+     - 11,816
 
 Records
 -------
@@ -72,6 +81,7 @@ Records
 * ``002_first_placement.rst``: placed timing, worst paths, congestion by
   region.
 * ``003_clock_tree.rst``: the SRAM clock branch, gate balancing, hold repair.
+* ``005_signoff.rst``: the first full sign-off run and its misses.
 * Run 004 (global and detailed route, from ``build/pab/reports/8_grt_*`` and
   ``9_route_*``) has no record of its own yet. Its slack figures are the
   flow's own estimates with its parasitics, not sign-off's extraction.

@@ -36,13 +36,22 @@ rather than sign-off's extraction, are estimates.
 | Pass-through and port registers | within 44 ps of the mean | -40 to +11 ps after the tree | run 003 |
 | Coverage | 90% of lines and branches | 99.6% and 98.5% | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run --only mutants` |
-| Static IR drop | 3% per rail | not measured yet | |
-| DRC, LVS, full sign-off | SIGNOFF PASS | not run yet | |
+| Static IR drop | 3% per rail | VDD 3.28%, VSS 3.10% (missed) | full sign-off run |
+| Setup, extracted, both modes and corners | >= 0 | +18.7 ps | full sign-off run |
+| Hold, extracted | >= 0 | -3.9 ps in `func` (one pass-through bit), -52 ps in `shift` (scan inputs) | full sign-off run |
+| Slew | 320 ps | 30 pins over, worst 357 ps (pass_out port buffers) | full sign-off run |
+| DRC, LVS | clean | both pass | full sign-off run |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, misses listed in `signoff/pending` | full sign-off run |
 
 ## What is closed and what is open
 
-The block is not signed off. `signoff run signoff/pab.toml` has not been
-run in full.
+The block is not signed off. The full `signoff run signoff/pab.toml` on the
+first routed database (RTL of commit 016c30d, recorded in
+`runs/signoff.csv`, `runs/005_signoff.rst`) ends SIGNOFF OPEN: 24 checks
+pass, among them bench, gate-level
+simulation, equivalence, crossings, placement, grid, routing, clocks, DRC and
+LVS. It missed hold, slew, IR drop and the RTL-to-netlist register match,
+each a row of `signoff/pending` with its figure.
 
 Closed:
 
@@ -64,8 +73,18 @@ Open:
   `flow/finish.tcl`) ran once to a routed database with no router violation.
   The remaining slew misses on pass-through output buffers (up to 37 ps over
   the 320 ps limit) are not repaired yet.
-* The full sign-off run in both modes and corners, IR drop, DRC and LVS, and
-  the hand-off views (LEF, Liberty).
+* The misses of `signoff/pending`: hold on one pass-through input bit and on
+  the scan inputs in `shift`, slew at the `pass_out` port buffers, IR drop in
+  the pass-through band, and the register match of the `rtl` check after
+  synthesis renamed or merged registers. The ECO stage that should repair the
+  first two on the routed database is not written yet.
+* Our clock-slew check of the final layout (`make check-clock-slew`, every
+  pin of both trees at each corner and mode) fails at the typical corner:
+  66.9 ps at the input of the west SRAM clock buffer against 60 ps. The
+  pass-through skew check passes at every corner (stage columns 1.5 to 4.5 ps
+  apart). Both scripts were seen to fail on a bad input.
+* The hand-off views (LEF, Liberty) and a `make signoff` target that runs the
+  whole flow, the sign-off command and our scripts.
 * The instance count is about 60% over the planned 50,000, because each lane
   takes about 31,000 cells (two twiddle multipliers and the delay lines).
   The throughput and latency goals need two lanes, so `LANES` stays 2.
