@@ -226,7 +226,7 @@
     pilot_model_known[word] = 1'b1;
   endfunction
 
-  // Helpers that check as they go
+  // Tasks that check as they go
   task automatic reg_write(logic [12:0] addr, logic [31:0] data, logic [3:0] strb, bit expect_err, string what);
     apb_result_t r;
     apb_run(apb_make(MODE_WRITE, 1'b1, addr, data, strb, 32'h0, 32'h0, expect_err, what), r);

@@ -120,7 +120,7 @@
                     $sformatf("irq differs from STATUS.result and CTRL.irq_enable: irq %b, result %b, enable %b", irq, status_result_model, ctrl_model[1]));
   end
 
-  // Helpers for placing events against the clocks
+  // Tasks for placing events against the clocks
   function automatic realtime next_core_edge();
     return core_rise_time + (core_rise_time - core_prev_rise_time);
   endfunction

@@ -109,7 +109,7 @@ Open:
 | `tests/` | Model tests, lane unit bench, generated vectors |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages |
-| `scripts/` | Own checks and helpers |
+| `scripts/` | Own checks and flow utilities |
 | `signoff/` | Sign-off configuration, locked limits, open items |
 | `runs/` | Run table and run records |
 
