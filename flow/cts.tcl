@@ -241,31 +241,6 @@ set gates {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
-set steps {}
-foreach inst $gates {
-    set iterm [$inst findITerm CLK]
-    set offset [gate_offset $inst]
-    for {set step 1} {$step <= 4 && $offset > 10.0} {incr step} {
-        set before [$iterm getNet]
-        set source [driver $before]
-        if {$source eq "" || ![regexp {^(BUF|INV)} [[$source getMaster] getName]]} break
-        $iterm disconnect
-        $iterm connect [[$source findITerm A] getNet]
-        estimate_parasitics -placement
-        set after [gate_offset $inst]
-        if {abs($after) >= abs($offset)} {
-            $iterm disconnect
-            $iterm connect $before
-            estimate_parasitics -placement
-            break
-        }
-        prune $before
-        dict lappend steps [$inst getName] [format "up %+.1f" $after]
-        set offset $after
-    }
-    set name [string map {/ _ \\ {} [ {} ] {}} [$inst getName]]
-    dict lappend steps [$inst getName] {*}[pad_clock $iterm [list gate_offset $inst] ${name}_clock]
-}
 
 # SRAM clocks
 # The macros hang on a small tree of their own. A trunk buffer in the middle of the core feeds, through a repeater
@@ -273,7 +248,8 @@ foreach inst $gates {
 # log macro), which feeds a BUFx8 beside each clock pin, so the pins' 25 fF stay off the long wires. Without the
 # repeaters the trunk's 70 um runs to the halves reached 67 ps of slew at typical once routed. The pilot macro south of the band is fed from
 # the trunk through a BUFx4 and padded to the north row's arrival. The trunk hangs on the register tree's buffer
-# whose arrival puts the macros 80 ps ahead of the registers' mean, padded where no buffer comes close enough.
+# whose arrival puts the macros ahead of the registers' mean by the lead below, padded where no buffer comes close
+# enough.
 proc tree_taps {net} {
     set found {}
     set nets [list $net]
@@ -295,7 +271,7 @@ proc tree_taps {net} {
     return $found
 }
 
-# The latest tap within 40 um of the trunk that is not later than the target, less 0.5 ps a micron of wire
+# The latest tap within 120 um of the trunk that is not later than the target, less 0.5 ps a micron of wire
 proc pick_tap {taps x y target} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set best {}
@@ -303,14 +279,14 @@ proc pick_tap {taps x y target} {
     foreach tap $taps {
         lassign $tap net tap_arrival tap_x tap_y
         set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        if {$distance > 40.0 || $tap_arrival > $target + 5.0} continue
+        if {$distance > 120.0 || $tap_arrival > $target + 5.0} continue
         set cost [expr {$target - $tap_arrival + 0.5 * $distance}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best $tap
         }
     }
-    if {![llength $best]} { error "no clock tree buffer within 40 um of the SRAM trunk arrives early enough" }
+    if {![llength $best]} { error "no clock tree buffer within 120 um of the SRAM trunk arrives early enough" }
     return $best
 }
 
@@ -383,7 +359,10 @@ set feed [place_buffer BUFx4_ASAP7_75t_L sram_clock_pilot $x [expr {$y + 3 * $db
 [$pilot findITerm clk] connect [place_buffer BUFx8_ASAP7_75t_L $pilot_name $x $y $feed]
 
 # First tap, with the sub-tree's delay guessed at 210 ps
-set lead 80.0
+# The lead is set to 110 ps on these placement estimates. Once routed and extracted, the first runs measured the
+# macros about 30 ps later against the registers, because the branch's long wires weigh more there than in the
+# register tree, so 110 here comes out near the 80 ps wanted.
+set lead 110.0
 set trunk_input [[$block findInst sram_clock_trunk] findITerm A]
 lassign [$trunk_input getAvgXY] ok trunk_x trunk_y
 set target [expr {[mean_arrival $root_registers] - $lead}]
@@ -406,6 +385,34 @@ $trunk_input disconnect
 $trunk_input connect [lindex $tap 0]
 estimate_parasitics -placement
 set trunk_steps [pad_clock $trunk_input [list macro_offset $macro_pins] sram_clock_trunk]
+repair_clock_slew
+
+# Gates, once the SRAM trunk has loaded the register tree as it will stay
+set steps {}
+foreach inst $gates {
+    set iterm [$inst findITerm CLK]
+    set offset [gate_offset $inst]
+    for {set step 1} {$step <= 4 && $offset > 10.0} {incr step} {
+        set before [$iterm getNet]
+        set source [driver $before]
+        if {$source eq "" || ![regexp {^(BUF|INV)} [[$source getMaster] getName]]} break
+        $iterm disconnect
+        $iterm connect [[$source findITerm A] getNet]
+        estimate_parasitics -placement
+        set after [gate_offset $inst]
+        if {abs($after) >= abs($offset)} {
+            $iterm disconnect
+            $iterm connect $before
+            estimate_parasitics -placement
+            break
+        }
+        prune $before
+        dict lappend steps [$inst getName] [format "up %+.1f" $after]
+        set offset $after
+    }
+    set name [string map {/ _ \\ {} [ {} ] {}} [$inst getName]]
+    dict lappend steps [$inst getName] {*}[pad_clock $iterm [list gate_offset $inst] ${name}_clock]
+}
 
 # Branch report
 set root_mean [mean_arrival $root_registers]

@@ -66,7 +66,9 @@ if {$step eq "global"} {
     report_tns -max
     report_worst_slack -max
     report_worst_slack -min
-    repair_design
+    # Slew and capacitance get 25% margin, because the first routed run's extraction gave the pass_out port buffers'
+    # long wires 357 ps of slew, 12% over the 320 ps limit, where this estimate saw none over.
+    repair_design -slew_margin 25 -cap_margin 25
     repair_timing -setup -repair_tns 100 -verbose
     unset_case_analysis [get_ports {scan_en test_mode}]
 
@@ -74,6 +76,14 @@ if {$step eq "global"} {
     # routed run extraction took up to 13 ps from the hold slack that this estimate gave them at the fast corner.
     set_input_delay {*}[at_mean_arrival core_clk] -min -15 \
         [get_ports {pass_in[*] pilot_valid pilot_data[*] pilot_stream[*] lock_status[*]}]
+
+    # The scan inputs have no hold check in this mode, but the shift mode times them from the mean arrival like any
+    # input, so they get the same here with their false path lifted. Chain 0 holds the pclk registers.
+    unset_path_exceptions -hold -from [get_ports scan_in[*]]
+    set_input_delay {*}[at_mean_arrival pclk] -min -15 [get_ports {scan_in[0]}]
+    for {set chain 1} {$chain < 10} {incr chain} {
+        set_input_delay {*}[at_mean_arrival core_clk] -min -15 [get_ports "scan_in\[$chain\]"]
+    }
     repair_timing -hold -hold_margin 10 -verbose
     read_sdc constraints/pab_func.sdc
 
@@ -112,9 +122,11 @@ close $summary
 write_db $build_dir/9_route.odb
 
 # Timing on extracted parasitics
+# The SDC is read again once they are in, so that the port budgets count from the mean arrival as extracted.
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/9_route.spef
 foreach scene {slow fast} { read_spef -corner $scene $build_dir/9_route.spef }
+read_sdc constraints/pab_func.sdc
 report_stage $reports/9_route_timing.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/9_route_electrical.txt

@@ -56,10 +56,10 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      -
      -
    * - 004
-     - detailed route
-     - +18.7
+     - detailed route, third pass
+     - +23.0
      - 0
-     - +1.2
+     - -0.42
      - 0
      - 0
      -
@@ -82,6 +82,4 @@ Records
   region.
 * ``003_clock_tree.rst``: the SRAM clock branch, gate balancing, hold repair.
 * ``005_signoff.rst``: the first full sign-off run and its misses.
-* Run 004 (global and detailed route, from ``build/pab/reports/8_grt_*`` and
-  ``9_route_*``) has no record of its own yet. Its slack figures are the
-  flow's own estimates with its parasitics, not sign-off's extraction.
+* ``004_route.rst``: three routing passes; run 005 signed off the first.
