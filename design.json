@@ -1,6 +1,7 @@
 {
   "top": "pab",
   "files": [
+    "rtl/pab_booth_pkg.sv",
     "rtl/pab_sync.sv",
     "rtl/pab_reset_sync.sv",
     "rtl/pab_clock_gate.sv",

@@ -1,3 +1,4 @@
+rtl/pab_booth_pkg.sv
 rtl/pab_sync.sv
 rtl/pab_reset_sync.sv
 rtl/pab_clock_gate.sv

@@ -52,9 +52,6 @@ module pab #(
   // Resets
   logic core_rst_early;
   logic core_rst;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic apb_rst_early;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic apb_rst;
 
   // Capture
@@ -152,7 +149,7 @@ module pab #(
     .clk       (pclk),
     .rst_n_in  (presetn),
     .test_mode (test_mode),
-    .rst_early (apb_rst_early),
+    .rst_early (),
     .rst       (apb_rst)
   );
 

@@ -26,7 +26,7 @@ module pab_ifft_stage #(
   logic [STAGE:0] position;
   logic           second_half;
   logic           rotate;
-  logic [35:0]    line [DELAY];
+  logic [DELAY-1:0][35:0] line;
   logic [35:0]    line_in;
   logic [17:0]    early_real;
   logic [17:0]    early_imag;

@@ -62,7 +62,7 @@ module pab_lane #(
 
   logic                 frame_start;
   logic [1:0]           waiting_real;
-  logic [TAG_WIDTH-1:0] waiting_tag [2];
+  logic [1:0][TAG_WIDTH-1:0] waiting_tag;
   logic                 write_slot;
   logic                 read_slot;
   logic                 search_real;

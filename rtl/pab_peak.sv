@@ -23,8 +23,8 @@ module pab_peak (
   localparam logic [5:0] FIRST_POSITION = 6'd1;
 
   logic [5:0]  position;
-  logic [31:0] largest [4];
-  logic [5:0]  largest_lag [4];
+  logic [3:0][31:0] largest;
+  logic [3:0][5:0]  largest_lag;
   logic [3:0]  insert;
   logic        new_peak;
   logic        last;

@@ -56,10 +56,11 @@ module pab_peak_log (
     logic        macro_ce;
     logic        macro_we;
     logic [7:0]  macro_addr;
-    logic [63:0] macro_wdata;
+    logic [61:0] macro_record;
     logic [63:0] macro_rdata;
 
-    // Registers at the macro pins
+    // Registers at the macro pins. Bits 31:30 of a record are reserved and
+    // always 0, so they get no register.
     always_ff @(posedge clk) begin
       if (rst) begin
         macro_ce <= 1'b0;
@@ -74,7 +75,7 @@ module pab_peak_log (
         macro_addr <= write_valid[p] ? write_addr[p] : log_addr;
       end
       if (write_valid[p]) begin
-        macro_wdata <= write_data[p];
+        macro_record <= {write_data[p][63:32], write_data[p][29:0]};
       end
     end
 
@@ -83,7 +84,7 @@ module pab_peak_log (
       .ce    (macro_ce),
       .we    (macro_we),
       .addr  (macro_addr),
-      .wdata (macro_wdata),
+      .wdata ({macro_record[61:30], 2'b00, macro_record[29:0]}),
       .rdata (macro_rdata)
     );
 

@@ -81,9 +81,7 @@ module pab_twiddle #(
     logic [23:0] digits;
     bits = {value, 1'b0};
     for (int i = 0; i < 8; i++) begin
-      digits[3*i] = bits[2*i+1] ^ bits[2*i];
-      digits[3*i+1] = (bits[2*i+2] ^ bits[2*i+1]) & !(bits[2*i+1] ^ bits[2*i]);
-      digits[3*i+2] = bits[2*i+2] & !(bits[2*i+1] & bits[2*i]);
+      digits[3*i +: 3] = pab_booth_pkg::digit(bits[2*i +: 3]);
     end
     return digits;
   endfunction
@@ -105,12 +103,8 @@ module pab_twiddle #(
     input logic [23:0] digits,
     input int          index
   );
-    logic [18:0] multiple;
-    logic [18:0] partial;
     logic [31:0] row;
-    multiple = ({19{digits[3*index]}} & {x[17], x}) | ({19{digits[3*index+1]}} & {x, 1'b0});
-    partial = multiple ^ {19{digits[3*index+2]}};
-    row = 32'({!partial[18], partial[17:0]}) << (2 * index);
+    row = 32'(pab_booth_pkg::partial(x, digits[3*index +: 3])) << (2 * index);
     if (index > 0) begin
       row[2*index-2] = digits[3*index-1];
     end

@@ -10,7 +10,7 @@ FRAMES=${FRAMES:-300}
 cd "$ROOT"
 mkdir -p "$BUILD"
 
-RTL="rtl/pab_clock_gate.sv sim/ICGx1_ASAP7_75t_L.sv rtl/pab_derotate.sv rtl/pab_ifft_stage.sv
+RTL="rtl/pab_booth_pkg.sv rtl/pab_clock_gate.sv sim/ICGx1_ASAP7_75t_L.sv rtl/pab_derotate.sv rtl/pab_ifft_stage.sv
      rtl/pab_twiddle.sv rtl/pab_magnitude.sv rtl/pab_peak.sv rtl/pab_divider.sv rtl/pab_lane.sv"
 
 verilator --lint-only -Wall --top-module pab_lane tests/lane/lane_lint.vlt $RTL
