@@ -16,7 +16,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_strap_pitch -offset $m6_strap_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -32,17 +32,28 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # Pass-through band
-# M6 straps are taken out of the band, so the bus bits on M6 run straight from edge to edge. The band's rails stay
-# fed by the M5 straps, which cross it and meet M6 straps above and below.
+# M6 straps are taken out of the band, so the bus bits on M6 run straight from edge to edge. Every second pair
+# stays, on tracks that the pins leave free, because with M5 alone the band's rails dropped 3.3% in its middle.
 # The band is where the floorplan put the partial blockages of the register columns.
 set blockage [[lindex [$block getBlockages] 0] getBBox]
 set band_bottom [$blockage yMin]
 set band_top [$blockage yMax]
+set units [$block getDbUnitsPerMicron]
+set kept {}
+foreach pair [band_straps [expr {double([[$block getCoreArea] yMin]) / $units}] \
+        [expr {double($band_bottom) / $units}] [expr {double($band_top) / $units}]] {
+    lappend kept [lmap y $pair { expr {round($y * $units)} }]
+}
 set removed 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
             if {[$box yMin] < $band_bottom || [$box yMax] > $band_top} continue
+            set keep 0
+            foreach pair $kept {
+                if {[$box yMin] >= [lindex $pair 0] && [$box yMax] <= [lindex $pair 1]} { set keep 1 }
+            }
+            if {$keep} continue
             if {[$box isVia]} {
                 set via [$box getTechVia]
                 if {$via eq "NULL"} { set via [$box getBlockVia] }
@@ -56,7 +67,7 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-puts "Removed $removed M6 strap shapes and vias from the pass-through band"
+puts "Removed $removed M6 strap shapes and vias from the pass-through band, kept pairs at $kept"
 
 check_power_grid -net VDD
 check_power_grid -net VSS

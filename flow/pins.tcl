@@ -14,14 +14,22 @@ proc place_edge_pin {name layer x y} {
 # Pass-through pins
 # Every second M4 and every second M6 track inside the band, merged by height, so bit 0 is at the south end and
 # each bit leaves on the east edge at the height and on the layer where it enters on the west edge. M6 straps stay
-# out of the band (flow/pdn.tcl), so every bit runs straight.
+# out of the band except every second pair (flow/pdn.tcl), whose tracks and one track either side get no pin, so every bit
+# runs straight.
+set straps [band_straps $core_bottom $band_bottom $band_top]
 set slots {}
 foreach layer {M4 M6} {
     set index 0
     foreach y [track_positions $layer y] {
         set y [microns $y]
         if {$y < $band_bottom || $y > $band_top} continue
-        if {$index % 2 == 0} { lappend slots [list $y $layer] }
+        set free 1
+        if {$layer eq "M6"} {
+            foreach pair $straps {
+                if {$y > [lindex $pair 0] - 0.096 && $y < [lindex $pair 1] + 0.096} { set free 0 }
+            }
+        }
+        if {$free && $index % 2 == 0} { lappend slots [list $y $layer] }
         incr index
     }
 }
