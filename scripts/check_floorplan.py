@@ -296,9 +296,10 @@ def check_pins(check, block, store):
         last_on_layer[layer] = center
     check.expect(not order_errors, f"pass-through bits in order at equal heights{listed(order_errors[:3], '; ')}")
 
-    # Straight runs: no M6 strap at the height of a pass-through pin
+    # Straight runs: no M6 strap at the height of a pass-through pin on M6. The band keeps some M6 straps over
+    # pins on M4, which they do not block.
     boxes = [pin_box(block.findBTerm(f"pass_in[{bit}]")) for bit in range(PASS_BITS)]
-    heights = [(box.yMin() + box.yMax()) // 2 for box in boxes if box is not None]
+    heights = [(box.yMin() + box.yMax()) // 2 for box in boxes if box is not None and box.getTechLayer().getName() == "M6"]
     crossing = 0
     for net in block.getNets():
         for swire in net.getSWires():
@@ -307,7 +308,7 @@ def check_pins(check, block, store):
                     continue
                 if any(box.yMin() <= height <= box.yMax() for height in heights):
                     crossing += 1
-    check.expect(crossing == 0, f"no M6 strap on a pass-through pin's track ({crossing} found)")
+    check.expect(crossing == 0, f"no M6 strap on the track of a pass-through pin on M6 ({crossing} found)")
 
     # Bins above their columns
     misplaced = 0
