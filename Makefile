@@ -117,22 +117,34 @@ check-floorplan: $(BUILD)/6_placed.odb
 	$(CHECK_FLOORPLAN) $<
 
 # The check must fail on a bad input, and for the reason given: once with a chain count that the design does not
-# have, and once on a copy of the placed database in which pass_out[100] is one M4 pitch off pass_in[100].
-CHECK_TEST := build/flow/check
+# have, once on a copy of the placed database in which pass_out[100] is one M4 pitch off pass_in[100], and once on a
+# copy with an M6 strap added over the highest pass-through pin on M6.
+FLOORPLAN_TEST := build/flow/check
 
 .PHONY: test-check-floorplan
 test-check-floorplan: $(BUILD)/6_placed.odb
-	@mkdir -p $(CHECK_TEST)
-	if $(CHECK_FLOORPLAN) $< --chains 9 > $(CHECK_TEST)/chains.txt 2>&1; then exit 1; fi
-	grep '^FAIL exactly 9 chains' $(CHECK_TEST)/chains.txt
+	@mkdir -p $(FLOORPLAN_TEST)
+	if $(CHECK_FLOORPLAN) $< --chains 9 > $(FLOORPLAN_TEST)/chains.txt 2>&1; then exit 1; fi
+	grep '^FAIL exactly 9 chains' $(FLOORPLAN_TEST)/chains.txt
 	printf '%s\n' 'read_db $<' \
 		'set box [lindex [[lindex [[[ord::get_db_block] findBTerm {pass_out[100]}] getBPins] 0] getBoxes] 0]' \
 		'place_pin -pin_name {pass_out[100]} -layer [[$$box getTechLayer] getName] -pin_size {0.192 0.032} \
 			-location [list [expr {[$$box xMax] / 1000.0}] [expr {([$$box yMin] + [$$box yMax]) / 2000.0 + 0.048}]] \
 			-force_to_die_boundary' \
-		'write_db $(CHECK_TEST)/moved_pin.odb' | openroad -no_init -exit
-	if $(CHECK_FLOORPLAN) $(CHECK_TEST)/moved_pin.odb > $(CHECK_TEST)/moved_pin.txt 2>&1; then exit 1; fi
-	grep '^FAIL pass-through bits in order' $(CHECK_TEST)/moved_pin.txt
+		'write_db $(FLOORPLAN_TEST)/moved_pin.odb' | openroad -no_init -exit
+	if $(CHECK_FLOORPLAN) $(FLOORPLAN_TEST)/moved_pin.odb > $(FLOORPLAN_TEST)/moved_pin.txt 2>&1; then exit 1; fi
+	grep '^FAIL pass-through bits in order' $(FLOORPLAN_TEST)/moved_pin.txt
+	printf '%s\n' 'read_db $<' \
+		'set block [ord::get_db_block]' \
+		'foreach bit [lsort -integer -decreasing [lmap n [lsearch -all -inline [lmap t [$$block getBTerms] {$$t getName}] pass_in*] {string range $$n 8 end-1}]] {' \
+		'    set box [lindex [[lindex [[$$block findBTerm "pass_in\[$$bit\]"] getBPins] 0] getBoxes] 0]' \
+		'    if {[[$$box getTechLayer] getName] eq "M6"} break' \
+		'}' \
+		'set wire [odb::dbSWire_create [$$block findNet VDD] ROUTED]' \
+		'odb::dbSBox_create $$wire [$$box getTechLayer] 2160 [expr {[$$box yMin] - 100}] 20000 [expr {[$$box yMax] + 100}] STRIPE' \
+		'write_db $(FLOORPLAN_TEST)/strap_on_pin.odb' | openroad -no_init -exit
+	if $(CHECK_FLOORPLAN) $(FLOORPLAN_TEST)/strap_on_pin.odb > $(FLOORPLAN_TEST)/strap_on_pin.txt 2>&1; then exit 1; fi
+	grep '^FAIL no M6 strap on the track of a pass-through pin on M6 (1 found)' $(FLOORPLAN_TEST)/strap_on_pin.txt
 
 # ---------------------------------------------------------------------------
 # Stage check for CI: constraints that match nothing, unconstrained endpoints,
@@ -179,3 +191,36 @@ ci: test-model bench function check-global-place test-check-stage place check-pl
 	test-check-floorplan early
 
 include flow/backend.mk
+include flow/views.mk
+
+# ---------------------------------------------------------------------------
+# Sign-off of the whole block
+
+# Every stage in order, each timed on the thread counts that the stages pin, then the own checks, which all run
+# before the verdict, then the sign-off command. RECORD=1 adds the run's figures to runs/signoff.csv.
+STAGE_FILES := $(BUILD)/1_synth.odb $(BUILD)/3_pdn.odb $(BUILD)/6_placed.odb $(BUILD)/7_cts.odb \
+	$(BUILD)/8_grt.odb $(BUILD)/9_route.odb $(BUILD)/10_eco.odb $(BUILD)/final.gds
+STAGE_TIMES := $(LOGS)/stage_times.csv
+OWN_CHECKS := check-floorplan check-clock-slew check-pass-skew check-vt four-state scan-flush
+SIGNOFF_OUT := build/signoff/pab
+
+.PHONY: stages signoff four-state scan-flush
+stages:
+	@mkdir -p $(LOGS)
+	for stage in $(STAGE_FILES); do \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$stage || exit 1; \
+		echo "$$(basename $$stage),$(NUM_CORES)/$(BACKEND_CORES),$$(( $$(date +%s) - start ))" >> $(STAGE_TIMES); \
+	done
+
+four-state:
+	scripts/four_state_sim.sh
+
+scan-flush: $(BUILD)/final.odb
+	scripts/scan_flush.sh $<
+
+signoff: stages power-sources views
+	status=0; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(if $(RECORD),--record) || status=1; \
+	exit $$status
