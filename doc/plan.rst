@@ -390,7 +390,12 @@ synthesis at 46% utilization of standard cells and macros. The plan's
 estimate of about 48,000 instances (2 x 14,000 for the lanes, 2,000 for the
 pass-through, 7,000 for the tree and repair and the rest for capture, store
 control, scheduler, fit and registers) gives about 14,000 um2 with the
-macros, so a core near 250 x 125 um. The outline is fixed at RTL freeze.
+macros, so a core near 250 x 125 um. The frozen RTL came out at 78,863
+standard cells (10,420 um2) and 7,384 um2 of macros, about 60% over that
+estimate because each lane takes about 31,000 cells. The height is rounded
+up to the 2.16 um grid on which rows and M4 tracks meet, which gives a die
+of 285.12 x 142.56 um and a core of 280.80 x 138.24 um (38,818 um2, 45.9%).
+This outline is fixed.
 
 Regions
 ~~~~~~~
@@ -439,6 +444,13 @@ block's VDD and VSS pins, because M8 and M9 belong to the top. M5 straps
 cross the macros' M4 rails. The static drop limit is 3% of each rail, fed at
 the crossings of the top's M8 straps with our M7 pins (doc/integration.rst).
 Signal routing stops at M7.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8dd87da. From there on an RTL change needs a
+reason from a report, a review or a failing test, and the commit that makes
+it names that reason. The two ECOs below are the changes we expect.
 
 ECO readiness
 -------------
