@@ -196,8 +196,9 @@ include flow/views.mk
 # ---------------------------------------------------------------------------
 # Sign-off of the whole block
 
-# Every stage in order, each timed on the thread counts that the stages pin, then the own checks, which all run
-# before the verdict, then the sign-off command. RECORD=1 adds the run's figures to runs/signoff.csv.
+# Every stage in order, each timed on the thread counts that the stages pin, then the hand-off views and the own
+# checks beside the sign-off command. Every own check runs (make -k) before the verdict, and any miss fails the target.
+# RECORD=1 adds the run's figures to runs/signoff.csv.
 STAGE_FILES := $(BUILD)/1_synth.odb $(BUILD)/3_pdn.odb $(BUILD)/6_placed.odb $(BUILD)/7_cts.odb \
 	$(BUILD)/8_grt.odb $(BUILD)/9_route.odb $(BUILD)/10_eco.odb $(BUILD)/final.gds
 STAGE_TIMES := $(LOGS)/stage_times.csv
@@ -219,8 +220,10 @@ four-state:
 scan-flush: $(BUILD)/final.odb
 	scripts/scan_flush.sh $<
 
-signoff: stages power-sources views
+signoff: stages power-sources
+	$(MAKE) --no-print-directory -k views $(OWN_CHECKS) > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
 	status=0; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(if $(RECORD),--record) || status=1; \
+	wait $$own || { echo "an own check or the views failed, see $(LOGS)/own_checks.log"; status=1; }; \
+	grep -E 'PASS|FAIL|passed|failed|Error' $(LOGS)/own_checks.log; \
 	exit $$status

@@ -1,4 +1,4 @@
-# pab back end: clock tree, routing, finishing, power feed points and own checks of the final layout
+# pab back end: clock tree, routing, ECO, finishing, power feed points and own checks of the final layout
 
 # The router's result can follow its thread count, so the back end runs on a fixed number, which every stamp holds.
 BACKEND_CORES := 8
@@ -36,6 +36,38 @@ $(STAMPS)/route: $(BUILD)/8_grt.odb FORCE
 	@$(STAMP) $@ $< flow/load.tcl flow/route.tcl constraints/pab_func.sdc --text "threads $(BACKEND_CORES)"
 
 # ---------------------------------------------------------------------------
+# ECO on the routed database
+
+.PHONY: eco
+eco: $(BUILD)/10_eco.odb
+
+# Each mode is timed before and after in a session of its own, and every one runs before the verdict.
+ECO_REPORTS := $(BUILD)/reports/10_eco_{before,after}_{func,shift}.txt
+
+$(BUILD)/10_eco.odb: $(STAMPS)/eco
+	rm -f $(ECO_REPORTS) $(BUILD)/10_eco_before.spef $(BUILD)/10_eco_after.spef
+	for mode in func shift; do \
+		ECO_STEP=report ECO_STAGE=before ECO_MODE=$$mode $(BACKEND) flow/eco.tcl \
+			> $(LOGS)/10_eco_before_$$mode.log 2>&1 || exit 1; \
+	done
+	ECO_STEP=repair $(BACKEND) flow/eco.tcl 2>&1 | tee $(LOGS)/10_1_eco_repair.log
+	ECO_STEP=route $(BACKEND) flow/eco.tcl 2>&1 | tee $(LOGS)/10_eco.log
+	status=0; \
+	for mode in func shift; do \
+		ECO_STEP=report ECO_STAGE=after ECO_MODE=$$mode $(BACKEND) flow/eco.tcl \
+			> $(LOGS)/10_eco_after_$$mode.log 2>&1 || status=1; \
+		tail -n 3 $(LOGS)/10_eco_after_$$mode.log; \
+	done; \
+	printf '%-6s %-7s %10s %10s %10s %10s %10s\n' Mode Stage "Setup SS" "Hold SS" "Setup FF" "Hold FF" "Pins over" \
+		| cat - $(ECO_REPORTS) > $(BUILD)/reports/10_eco_timing.txt || status=1; \
+	cat $(BUILD)/reports/10_eco_timing.txt; \
+	exit $$status
+
+$(STAMPS)/eco: $(BUILD)/9_route.odb FORCE
+	@$(STAMP) $@ $< flow/load.tcl flow/eco.tcl constraints/pab_func.sdc constraints/pab_shift.sdc \
+		--text "threads $(BACKEND_CORES)"
+
+# ---------------------------------------------------------------------------
 # Fill, final database and GDS
 
 .PHONY: final
@@ -44,7 +76,7 @@ final: $(BUILD)/final.gds
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(STAMPS)/finish
 	$(BACKEND) flow/finish.tcl 2>&1 | tee $(LOGS)/final.log
 
-$(STAMPS)/finish: $(BUILD)/9_route.odb FORCE
+$(STAMPS)/finish: $(BUILD)/10_eco.odb FORCE
 	@$(STAMP) $@ $< flow/load.tcl flow/finish.tcl constraints/pab_func.sdc --text "threads $(BACKEND_CORES)"
 
 # The layer map and technology are the platform's. Their LEF paths count from the DEF's folder, so the run-time copy
