@@ -8,9 +8,10 @@ doc/interface.rst.
 Outline and pins
 ----------------
 
-The die is 289.44 x 144.72 um (core 285.12 x 140.40 um) from the first
-synthesis (run 001). The outline is fixed at RTL freeze, which has not been
-declared yet, so these figures may still change once.
+The die is 285.12 x 142.56 um (40,646 um2) and the core 280.80 x 138.24 um
+(38,818 um2), 2.16 um inside it on every side. This is the outline of the
+frozen RTL's synthesis (run 006), which fills 45.9% of the core with
+standard cells and macros, and it stays fixed from here on.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +39,8 @@ Power
 
 The grid is M1 and M2 rails, M5 and M6 straps on a 5.4 um pitch, and M7
 straps, which are the VDD and VSS pins, on a 10.8 um pitch with VDD and VSS
-5.4 um apart. The top feeds the block from its own M8 straps. We assume one
+5.4 um apart. Inside the pass-through band only every second M6 pair is
+kept, so the bus bits on M6 run straight between them. The top feeds the block from its own M8 straps. We assume one
 M8 strap per net every 21.6 um, and static IR drop is computed with a feed
 point at every crossing of such a strap with one of our M7 pins
 (``signoff/pab_power.toml``, written by ``scripts/power_sources.py``). A
@@ -66,8 +68,77 @@ resets follow the ports directly. Ten scan chains are stitched after
 placement: chain 0 on ``pclk``, chains 1 to 9 on ``core_clk``. Each flop
 inverts the chain (the scan flop has only an inverted output).
 
-Views
------
+Hand-off views
+--------------
 
-The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) come from the
-Makefile. The LEF and Liberty views of the block are not built yet.
+``make views`` writes the block's views from the final database into
+``build/pab/views``. Each step is an OpenROAD session of its own
+(``flow/views.tcl``), and the target ends with ``MANIFEST.txt``, which gives
+the size and SHA-256 of every file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - File
+     - Contents
+     - How it is made
+   * - ``pab.lef``
+     - Abstract of the block: outline, signal pins, VDD and VSS on their M7
+       straps, and obstructions over the whole outline on M1 to M7 and the Vt
+       layers
+     - ``write_abstract_lef -bloat_occupied_layers``, then read back to check
+       that both supply pins are on M7 alone
+   * - ``pab_slow.lib``, ``pab_typical.lib``, ``pab_fast.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C), cell ``pab``
+     - ``write_timing_model`` from the routed block, its extracted
+       parasitics and the functional SDC without ``set_driving_cell``, one
+       corner per session, then read back in a fresh session
+   * - ``pab.v``
+     - Gate-level netlist without supply pins, fill and tap cells left out
+     - ``write_verilog``
+   * - ``pab.pg.v``
+     - Gate-level netlist with VDD and VSS on every instance, fill and tap
+       cells included, for LVS
+     - ``write_verilog -include_pwr_gnd``
+   * - ``pab.spef``
+     - Parasitics of the routed block
+     - Copy of the flow's extraction with the platform's rules, which serve
+       every corner because ASAP7 has one set
+   * - ``pab.def``, ``pab.gds``
+     - Routed and filled layout
+     - Copies of the flow's DEF and GDS
+   * - ``pab_func.sdc``, ``pab_shift.sdc``
+     - Constraints of the functional and the scan shift mode
+     - Copies of ``constraints/``
+
+The timing models include the block's own clock tree. The clock pin carries
+the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
+(235 and 360 ps for a rising ``core_clk`` at SS), so input setup values come
+out negative and hold values are close to the insertion delay. In the views
+of run 007 at SS, for example, ``pilot_valid`` needs about -22 ps of setup
+and 175 ps of hold, and ``pass_out[0]`` follows the ``core_clk`` edge by
+564 ps at the smallest tabulated load (407 ps at TT, 318 ps at FF). The
+pass-through bus passes two register stages, so a ``pass_in`` bit has only
+setup and hold against ``core_clk``, a ``pass_out`` bit has only a
+clock-to-output arc, and the models have no arc from one to the other.
+
+The models were written without the SDC's input driver because
+``write_timing_model`` counts the clock port's driving cell into every arc.
+On the layout of the previous routing pass, keeping the BUFx4 made
+clock-to-output 8.5 ps longer and the hold on ``pilot_valid`` 3.8 ps larger
+at SS, and the top would count its own drivers on top of that. Note also that ``write_timing_model`` sets the SDC's derates
+aside, so the models carry no on-chip variation. The top must derate the
+``pab`` instance as it derates its own cells.
+
+``make views`` fails if a model does not parse when read back, if it lacks
+setup and hold on ``pilot_valid`` or ``pass_in[0]`` against ``core_clk`` or
+the clock-to-output arc of ``pass_out[0]``, or if it has any arc from
+``pass_in[0]`` to ``pass_out[0]``. It also fails if the abstract's VDD or VSS
+pin is missing or leaves M7. ``make test-views-checks`` shows each of these
+checks failing on a damaged copy of the views.
+
+Both SDCs take their port budgets from the registers' mean clock arrival
+through ``at_mean_arrival``, which they source from the sign-off installation
+(``/opt/signoff/sdc.tcl``). A top that reads them needs that file as well.

@@ -431,7 +431,8 @@ Pins
 The pass-through pins use every second M4 track (0.096 um pitch, room for
 312) and every second M6 track (0.128 um pitch, room for 234) on the west and
 east edges, at the same heights on both, bit 0 at the south end, so every bit
-runs straight. The east order is the east neighbour's, which is the same as
+runs straight. The M6 tracks under the band's kept M6 straps, and one track
+either side, get no pin, which leaves 528 slots for the 512 bits. The east order is the east neighbour's, which is the same as
 the west order. North pins carry the pilot link and lock status, bins above
 their columns. South pins carry results, interrupt, APB, clocks, resets and
 test.
@@ -441,7 +442,9 @@ Power
 
 The grid uses M1 and M2 rails, M5 and M6 straps and M7 straps, which are the
 block's VDD and VSS pins, because M8 and M9 belong to the top. M5 straps
-cross the macros' M4 rails. The static drop limit is 3% of each rail, fed at
+cross the macros' M4 rails. Inside the pass-through band only every second
+M6 pair stays, so no row there is more than one strap pitch (5.4 um) from
+M6. With no M6 in the band at all, the middle of the band dropped 3.3%. The static drop limit is 3% of each rail, fed at
 the crossings of the top's M8 straps with our M7 pins (doc/integration.rst).
 Signal routing stops at M7.
 
