@@ -73,6 +73,69 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 0
      - 78,985
      - 11,816
+   * - 006
+     - synthesis, frozen RTL
+     -
+     -
+     -
+     -
+     -
+     - 78,874
+     - 17,644
+   * - 006
+     - detailed placement
+     - +113.3
+     - 0
+     - (ideal clocks)
+     -
+     -
+     - 77,465
+     -
+   * - 006
+     - clock tree, repair
+     - +60.4
+     - 0
+     - +9.8
+     -
+     -
+     -
+     -
+   * - 006
+     - global route
+     - +20.9
+     - 0
+     - +9.7
+     - 0
+     -
+     -
+     -
+   * - 006
+     - detailed route
+     - +49.2
+     - 0
+     - -1.6
+     - 0
+     - 0
+     -
+     -
+   * - 007
+     - ECO, routed again
+     - +47.3
+     - 0
+     - +4.5
+     -
+     - 0
+     - 84,131
+     -
+   * - 008
+     - sign-off, extracted
+     - +47.3
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 78,847
+     - 11,857
 
 Records
 -------
@@ -83,3 +146,7 @@ Records
 * ``003_clock_tree.rst``: the SRAM clock branch, gate balancing, hold repair.
 * ``005_signoff.rst``: the first full sign-off run and its misses.
 * ``004_route.rst``: three routing passes; run 005 signed off the first.
+* ``006_frozen_rtl.rst``: the RTL changes that run 005 called for, and the
+  frozen RTL from synthesis to detailed route with stage times.
+* ``007_eco.rst``: the ECO stage on the routed database.
+* ``008_signoff.rst``: the full sign-off run of the frozen RTL's layout.
