@@ -196,7 +196,7 @@ include flow/views.mk
 # ---------------------------------------------------------------------------
 # Sign-off of the whole block
 
-# Every stage in order, each timed on the thread counts that the stages pin, then the hand-off views and the own
+# Every stage in order, each rebuilt one timed on the thread counts that the stages pin, then the hand-off views and the own
 # checks beside the sign-off command. Every own check runs (make -k) before the verdict, and any miss fails the target.
 # RECORD=1 adds the run's figures to runs/signoff.csv.
 STAGE_FILES := $(BUILD)/1_synth.odb $(BUILD)/3_pdn.odb $(BUILD)/6_placed.odb $(BUILD)/7_cts.odb \
@@ -210,8 +210,10 @@ stages:
 	@mkdir -p $(LOGS)
 	for stage in $(STAGE_FILES); do \
 		start=$$(date +%s); \
+		before=$$(stat -c %Y $$stage 2> /dev/null || echo none); \
 		$(MAKE) --no-print-directory $$stage || exit 1; \
-		echo "$$(basename $$stage),$(NUM_CORES)/$(BACKEND_CORES),$$(( $$(date +%s) - start ))" >> $(STAGE_TIMES); \
+		[ "$$before" = "$$(stat -c %Y $$stage)" ] || \
+			echo "$$(basename $$stage),$(NUM_CORES)/$(BACKEND_CORES),$$(( $$(date +%s) - start ))" >> $(STAGE_TIMES); \
 	done
 
 four-state:
