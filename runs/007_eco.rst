@@ -67,10 +67,14 @@ band::
 
     u_engine/g_lane[1].u_lane/u_peak/peak[9]$_DFFE_PP_/SE  320.0  343.5  -23.5 (VIOLATED)
 
-Before the ECO the same net reached 323 ps on 9 pins. ``repair_design`` did
-not split it, and the full reroute made its wires longer. We have not found
-out yet why the repair passed over this net. Splitting it with
-``insert_buffer -load_pins`` in the repair step is the next change.
+Before the ECO the same net reached 323 ps on 9 pins, and the full reroute
+made it worse. The loads lie within about 10 um of the driver, and a probe on
+the final database (``report_net``, pin slews) read 42 ps at the driver's
+output, 12.6 fF of wire and 60 to 79 fF of pins. So the slew at the loads
+comes from the resistance of the routed wire, which ``repair_design`` does
+not address: run again on the final database, it left all 28 misses in
+place. Rerouting that net, or splitting it so each branch is short, is the
+next change.
 
 Stage times on 8 threads: the two timing sessions before the repair and the
 repair itself took about 8 minutes, the full route 2,629 s, the two timing

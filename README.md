@@ -76,10 +76,12 @@ Closed:
 Open:
 
 * Slew: 28 scan enable pins of lane 1's peak registers exceed 320 ps at FF
-  (343.5 ps), 8 at TT and 5 at SS. They sit on one 75-sink net driven by a
-  BUFx24 in the pass-through band, which the ECO's `repair_design` did not
-  split (run 007). Splitting it by `insert_buffer -load_pins` in the ECO's
-  repair step is the next change.
+  (343.5 ps), 8 at TT and 5 at SS. They sit on one 75-sink net (`net5994`)
+  driven by a BUFx24 beside them. A probe on the final database read 42 ps
+  at the driver's output and only 12.6 fF of wire, so the slew at the loads
+  comes from the routed wire's resistance, not from the load, and
+  `repair_design`, run again there, left all 28 in place. Rerouting that net,
+  or splitting it so each branch is short, is the next change.
 * Clock slew (own check): four leaf buffer inputs reach 60.1 to 78.0 ps at
   the typical corner against 60 ps. They hang on one level-4 net whose
   BUFx24 in the band drives 11 leaf buffers up to 47 um away, and the miss
