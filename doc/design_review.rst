@@ -113,10 +113,10 @@ flow stages.
        so the 2x setting would accept a peak of 150 over 100.
      - Serious
      - The ratio is defined on amplitude; the compare uses 4, 6.25, 9 and 16
-       on the squared magnitudes (specification, ECO readiness). Not built
-       until peak qualification lands.
-     - Test plan: ECO bench case with a peak 1.5 times ``next`` at the 2x
-       setting, which must be rejected
+       on the squared magnitudes (specification, "Peak qualification"), in
+       revision ``pab_eco1``.
+     - Model test ``test_worked_examples`` (a peak of 150 over 100 rejected
+       at 2x). ``+test=eco1_ratio``, planned, not yet run.
    * - R-3
      - An asynchronously asserted reset drops ``pilot_ready`` inside the
        demux's setup window, so the demux can take a beat as both accepted
@@ -143,6 +143,30 @@ covered by the run named in the last column.
      - Severity
      - Fix
      - Covered by
+   * - E-1
+     - ``pab_eco2`` puts the subcarrier that has just dropped first, so its
+       unlocked delay becomes the fit's reference. Subcarrier 6 at -27.0 lags
+       with the others near 5 gives an intercept of -25.0 and no flag.
+     - Serious
+     - A block whose start a drop chose, or whose start subcarrier is
+       unlocked, keeps each polarization's last reported intercept as the
+       reference. Without one since the reset the polarization is rejected
+       (ER-2, ER-3).
+     - Model tests ``test_worked_example`` and
+       ``test_no_reference_after_reset_rejects`` (exist and pass).
+       ``+test=eco2_reference``, planned, not yet run.
+   * - E-2
+     - The compare of ``pab_eco1`` as first written, three shifted copies of
+       ``next`` added and compared with ``4*peak`` over 38 bits, maps to
+       about 480 cells per polarization, and a serial compare that reads the
+       lanes through 32-to-1 multiplexers to 260 to 290. Either breaks the
+       limit of 250 instances.
+     - Serious
+     - The lanes rotate ``out_peak`` and ``out_next`` into one bit-serial
+       compare per lane in ``pab_fit``, about 72 cells each, so the ECO comes
+       to about 175 cells before repair (estimate).
+     - Model tests of the serial compare (exist and pass). Instance count of
+       the ECO's own run, planned, not yet run.
    * - E-3
      - The ECO's route destroyed every signal wire, clock nets included, and
        routed the whole block again, so a functional ECO would rewire the
@@ -165,3 +189,168 @@ covered by the run named in the last column.
        designed buffer tree built at stitching.
      - Sign-off electrical check at every corner and mode. Not yet run on a
        layout with the tree (run 012 stopped in the ECO).
+
+Review of the ECO revisions
+---------------------------
+
+The ECO part of the specification, doc/interface.rst and the model patches
+were reviewed against the requirements and the specification alone, by
+working cases through them. The fixes are in the specification's section "ECO
+revisions". Model tests named below come with the model patches
+(``tests/test_model_eco1.py``, ``tests/test_model_eco2.py``) and pass.
+Testbench runs marked planned do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - ER-1
+     - ``pab_eco1`` forms the result after the fit's clock has stopped. The
+       base gate opens on a record and while the result forms and closes 8
+       cycles after the last record, and the compare ends 38 cycles after
+       it.
+     - Serious
+     - Both compares' busy flops join the fit's clock gate enable, and every
+       compare flop is on the fit's gated clock. The lane clock now stops 65
+       cycles after its last bin (base 28) and the fit's 43 after its last
+       record (base 8).
+     - Gate probes with drain limits 65 and 43 in every ``PAB_RTL_PROBES``
+       run, and ``+test=latency`` at 1,170 cycles, planned, not yet run.
+   * - ER-2
+     - ``pab_eco2`` forces an unlocked reference into the first block after a
+       reset when a drop chooses its start. Subcarrier 6 drops before block 0,
+       the reference is -27.0 and the intercept -25.0, with no flag.
+     - Serious
+     - A reference-valid flop per polarization, reset to 0. A block that must
+       keep the reference without one rejects that polarization through the
+       hold path of peak qualification. The software rule is in
+       doc/interface.rst, section "Results".
+     - Model tests ``test_no_reference_after_reset_rejects`` and
+       ``test_no_reference_in_one_polarization_only``.
+       ``+test=eco2_reference`` with a drop before block 0, planned, not yet
+       run.
+   * - ER-3
+     - The kept reference can be a record that peak qualification rejected.
+       Subcarrier 5's X record at -27.0 is rejected and becomes the
+       reference, the next block starts at a drop, keeps it and reports
+       -25.0 with ``reject_x`` clear.
+     - Serious
+     - The kept reference is the polarization's last reported intercept,
+       which peak qualification holds on a rejection. Back to back that beat
+       loads at ``S + 143`` and the first X record is taken at ``S + 158``, a
+       margin of 15 cycles. The review's 144 and 157 agree within a cycle of
+       counting. The worked example is redone with a drop that moves the
+       start.
+     - Model tests ``test_rejected_record_never_becomes_the_reference`` and
+       ``test_worked_example``. ``+test=eco2_reference``, planned, not yet
+       run.
+   * - ER-4
+     - The kept reference never refreshes while one subcarrier drops before
+       every block.
+     - Moderate
+     - Covered by ER-3. The last reported intercept follows the locked
+       delays block by block.
+     - Model test ``test_reference_follows_while_one_subcarrier_flaps``
+   * - ER-5
+     - The start register of ``pab_eco2`` is loaded again before the
+       block's last records and beat reach the fit. Back to back the next
+       start is at ``S + 1,024``, the records of pairs 14 and 15 at
+       ``S + 1,054`` to ``S + 1,126`` and the beat at ``S + 1,167``.
+     - Moderate
+     - The fit copies the start, with the block number and pilot set, from
+       the tag of the block's first X record into its header register, as
+       the base does, and never reads the scheduler's register. No cell.
+     - Model test ``test_beat_reports_its_own_start``.
+       ``+test=eco2_priority`` with a drop during back-to-back blocks,
+       planned, not yet run.
+   * - ER-6
+     - "These registers gain no cell" was not shown.
+     - Moderate
+     - Checked against the frozen synthesis (``make synth`` of RTL
+       8dd87da). Each lane holds ``out_peak[0]`` to ``out_peak[31]`` and
+       ``out_next[0]`` to ``out_next[31]`` as enable flip-flops
+       (``$_DFFE_PP_``, hold term in an ``AO21``), so the rotation only
+       rewires the hold input.
+     - Instance count and equivalence of the ECO's own run, planned, not yet
+       run
+   * - ER-7
+     - The serial compare was not fully specified. The rotating registers
+       wrap at ``s`` = 32 to 37 and the delay line's contents before bit 0
+       were open, so the compare could read wrong operands (2x with a peak
+       of 16 and a next of 3 comes out rejected without masks). The review's
+       example, a peak of 5 and a next of 1, is accepted with a zero-filled
+       line.
+     - Moderate
+     - The bit counter (0 to 37), the masks, ``4*peak`` bit ``s`` from lane
+       bit 19 (``peak`` bit ``s - 2``), ``next`` from lane bit 21 into a
+       zero-filled delay line, and the edge at which the peak log takes lane
+       bits ``[20:5]`` are specified.
+     - Model tests ``test_serial_compare_*``,
+       ``test_wrapped_bits_need_the_masks`` and
+       ``test_log_fields_from_rotated_registers``. ``+test=eco1_ratio``,
+       planned, not yet run.
+   * - ER-8
+     - When the reject flags clear, and whether the compare is reset, were
+       not stated.
+     - Moderate
+     - The busy flops and bit counters are reset with the core reset, and
+       each polarization's flag clears at its first record of every block.
+       The delay line needs no reset.
+     - Model tests ``test_flags_clear_with_each_block``,
+       ``test_reset_forgets_the_held_fit`` and
+       ``test_reject_without_reference_clears_with_the_next_block``. The
+       four-state simulation of the ECO RTL (no unknown lane clock gate
+       enable after reset) and ``+test=eco1_hold``, planned, not yet run.
+   * - ER-9
+     - The start cycle of ``pab_eco2`` cannot be seen at the ports, so a
+       drop near a block start cannot be checked there.
+     - Moderate
+     - An idle engine starts at ``T + 3``, so a drop at ``E <= T + 1``
+       counts for the block. Back to back without pilot accesses starts are
+       1,024 cycles apart. Elsewhere the testbench keeps drops 80 cycles
+       from the start it expects and checks the boundary with the RTL
+       probes.
+     - Model tests ``test_drop_two_edges_before_the_start_counts`` and
+       ``test_idle_engine_start_from_the_last_beat``.
+       ``+test=eco2_priority`` (drops at ``T + 1`` and ``T + 2``) and the
+       ``start_block`` probe, planned, not yet run.
+   * - ER-10
+     - The lock registers' reset was stated two ways. The specification
+       says they have none and doc/interface.rst gave ``LOCK`` a reset value
+       of 0, while ``lock_north`` in the RTL has no reset. This is an error
+       of the base documentation.
+     - Moderate
+     - ``LOCK``'s reset column reads "none (follows the port)", and the core
+       reset's row names ``LOCK`` as the exception.
+     - ``+test=regs`` (reads ``LOCK`` against the port after a core reset),
+       exists and passes on the base
+   * - ER-11
+     - 3x and 4x reject noise-free tones away from a lag (squared ratio 15.97
+       at 0.40 lag, 8.99 at 0.5).
+     - Moderate
+     - No change. The requirement defines the ratio on amplitude, and the
+       ECO awaits the customer's low-OSNR qualification. The specification
+       states the consequence.
+     - Model tests ``test_clean_tone_near_half_a_lag`` and
+       ``test_clean_tone_at_4x``
+   * - ER-12
+     - The peak log cannot always show which stream failed, because it keeps
+       only bits ``[31:16]`` of ``peak`` and ``next``.
+     - Minor
+     - The sentence is qualified.
+     - Nothing to run
+   * - ER-13
+     - Editorial. The skew field ignored the held skew, the start field said
+       "before the block started", three rules stood in both documents, the
+       E-1 example's drop did not move the start, and the advice on unlocked
+       starts did not say which revisions it holds for.
+     - Minor
+     - Fixed. The first-beat zeros, the ratio timing and the drop boundary
+       stand in the specification only. The advice holds for the base and
+       ``pab_eco1``, which keep the base's reference rule.
+     - Nothing to run

@@ -6,6 +6,12 @@ observable at the ports, so the testbench and the reference model are written
 from this page and from the arithmetic in the specification (doc/plan.rst,
 section "Datapath arithmetic").
 
+The page describes the base revision and the two ECO revisions, ``pab_eco1``
+(peak qualification) and ``pab_eco2`` (peak qualification and scheduler
+priority). Statements marked "from ``pab_eco1`` on" hold in both ECO
+revisions, those marked ``pab_eco2`` in that revision only, and all others in
+all three.
+
 Ports
 -----
 
@@ -55,7 +61,9 @@ captured in a register next to its edge.
      - in
      - core_clk
      - north
-     - Equalizer lock per subcarrier, readable in ``LOCK``
+     - Equalizer lock per subcarrier, readable in ``LOCK``. In ``pab_eco2``
+       a bit that falls from 1 to 0 moves the next block's start to its
+       subcarrier (specification, "Scheduler priority").
    * - ``result_valid``
      - out
      - core_clk
@@ -192,7 +200,9 @@ modulo 64 lags, so they always lie in [-32, 32) lags.
      - Common timing of polarization Y, Q6.10 lags
    * - ``[47:32]``
      - ``skew``
-     - ``intercept_x - intercept_y``, wrapped, Q6.10 lags
+     - ``intercept_x - intercept_y``, wrapped, Q6.10 lags. From ``pab_eco1``
+       on, a beat with either reject flag set repeats the previous beat's
+       skew instead.
    * - ``[71:48]``
      - ``slope_x``
      - Delay slope of X, signed, 2^-16 lag per unit of ``x``
@@ -204,7 +214,10 @@ modulo 64 lags, so they always lie in [-32, 32) lags.
      - Block number, counted from 0 after a core reset, modulo 2^16
    * - ``[115:112]``
      - ``start``
-     - Subcarrier at which the block's round-robin started
+     - Subcarrier at which the block's round-robin started. This is
+       ``block % 16``, or in ``pab_eco2`` the lowest subcarrier that dropped
+       lock since the previous block's start (specification, "Scheduler
+       priority").
    * - ``[116]``
      - ``pilot_set``
      - Pilot set used for the block
@@ -217,15 +230,38 @@ modulo 64 lags, so they always lie in [-32, 32) lags.
    * - ``[119]``
      - ``loss``
      - The capture lost a beat or a block since the previous result beat
-   * - ``[121:120]``
-     - ``reject_x``, ``reject_y``
-     - Reserved for peak qualification, 0
+   * - ``[120]``
+     - ``reject_x``
+     - From ``pab_eco1`` on, the X fit was rejected, and ``intercept_x``,
+       ``slope_x`` and ``skew`` repeat the previous beat. 0 in the base.
+   * - ``[121]``
+     - ``reject_y``
+     - From ``pab_eco1`` on, the Y fit was rejected, and ``intercept_y``,
+       ``slope_y`` and ``skew`` repeat the previous beat. 0 in the base.
    * - ``[127:122]``
      - reserved
      - 0
 
 ``x = 2k - 15`` is the centred frequency index of subcarrier ``k``. The
-arithmetic behind each field is in the specification.
+arithmetic behind each field is in the specification. Its section "Peak
+qualification" gives the rules of rejection, including which ``CTRL.ratio`` a
+block uses and what the repeated fields hold after a reset, and its section
+"The fit's reference" gives the reference of the fit in ``pab_eco2``.
+
+Software takes a polarization's intercept and slope as a new measurement
+only when its reject flag is clear, and the skew only when both flags are
+clear, because a set flag means that the fields repeat the previous beat. In
+``pab_eco2`` a polarization is also rejected when its block has to keep the
+fit's reference and the polarization has reported no intercept since the core
+reset. So a block that starts at a dropped or unlocked subcarrier soon after
+a reset can carry both flags although every stream qualified, and software
+waits for a beat with the flag clear.
+
+The base revision and ``pab_eco1`` always take the block's first record as
+the fit's reference, so their intercepts can be wrong without a flag when the
+start subcarrier has lost lock. For these two revisions only, software
+discards a result whose ``start`` names a subcarrier that ``LOCK`` shows
+unlocked.
 
 Registers
 ---------
@@ -277,8 +313,9 @@ crosses to the core and back and takes about six ``pclk`` cycles with
      - RW
      - 0
      - ``[0]`` pilot_set, the set that the next block to start will use;
-       ``[1]`` irq_enable; ``[5:4]`` ratio, reserved for peak qualification,
-       stored and read back with no effect; other bits read 0
+       ``[1]`` irq_enable; ``[5:4]`` ratio, from ``pab_eco1`` on the peak
+       qualification ratio (0 for 2x, 1 for 2.5x, 2 for 3x, 3 for 4x), in the
+       base stored and read back with no effect; other bits read 0
    * - ``0x008``
      - ``STATUS``
      - RW1C, RO
@@ -292,7 +329,7 @@ crosses to the core and back and takes about six ``pclk`` cycles with
    * - ``0x00C``
      - ``LOCK``
      - RO
-     - 0
+     - none (follows the port)
      - ``[15:0]`` ``lock_status`` as registered at the north edge
    * - ``0x010``
      - ``BLOCKS``
@@ -389,10 +426,11 @@ of every stream are kept. The logs are not cleared by a reset.
      - Bits ``[31:16]`` of the next-highest non-adjacent magnitude
 
 The fit writes each record once, in the cycle after the lane delivers it, and
-takes precedence over APB. A log read that meets a write to the same entry
-in one cycle waits one cycle and returns the new record. The low-half and
-high-half reads behave as for the pilot memory, so a record never tears
-between two blocks.
+takes precedence over APB. From ``pab_eco1`` on, every record is written
+whether its peak is accepted or not. A log read that meets a write to the
+same entry in one cycle waits one cycle and returns the new record. The
+low-half and high-half reads behave as for the pilot memory, so a record
+never tears between two blocks.
 
 Resets
 ------
@@ -425,8 +463,10 @@ been sent by edge 5. A block that began with such a beat is lost.
      - 20 ns (two ``pclk`` periods)
      - ``pilot_ready`` falls one cycle before the core logic is reset and
        rises one cycle after it leaves reset. The capture, both banks, the
-       scheduler, the lanes, the fit and every register are reset. A result
-       in flight is lost. The pilot memory and peak logs keep their contents.
+       scheduler, the lanes, the fit and every register except ``LOCK`` are
+       reset. ``LOCK`` has no reset and keeps following ``lock_status``. A
+       result in flight is lost. The pilot memory and peak logs keep their
+       contents.
        The pass-through keeps running. The APB side sees the core in reset and
        ends accesses with ``pslverr``.
    * - ``presetn``
@@ -475,6 +515,16 @@ Meeting requests
    * - ``CTRL.pilot_set`` written while a block runs
      - The running block keeps its set; the next block to start uses the new
        one
+   * - ``CTRL.ratio`` written while a block runs (from ``pab_eco1`` on)
+     - Every block uses one value. Which one is given in the specification,
+       section "Peak qualification".
+   * - A lock drop near a block start (``pab_eco2``)
+     - The drop counts for exactly one block. Which one, also in port terms,
+       is given in the specification, section "Scheduler priority".
+   * - Lock drops of several subcarriers before one block start
+       (``pab_eco2``)
+     - The lowest subcarrier starts the block, and the others get no
+       priority later
    * - A result beat and a write of 1 to ``STATUS.result`` in one cycle
      - The bit stays set
    * - Low and high halves of one pilot word

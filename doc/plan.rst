@@ -485,27 +485,421 @@ RTL freeze
 
 The RTL is frozen at commit 8dd87da. From there on an RTL change needs a
 reason from a report, a review or a failing test, and the commit that makes
-it names that reason. The two ECOs below are the changes we expect.
+it names that reason. The two ECO revisions below are kept apart from the
+frozen tree.
 
-ECO readiness
+ECO revisions
 -------------
 
-Both ECOs are designed in now. Each adds or moves at most 250 instances,
-keeps the clock tree, macros, pins and pass-through registers, and puts new
-flip-flops on existing clock leaves and scan chains.
+Two functional ECOs follow the freeze as revisions of their own. ``pab_eco1``
+adds peak qualification to the base, and ``pab_eco2`` adds scheduler priority
+to ``pab_eco1``. Their RTL, model and testbench changes are patches under
+``eco/pab_eco1`` and ``eco/pab_eco2`` that make applies to a copy of the
+tree, so the base still builds from its own files. Everything above describes
+the base and holds in both revisions except where this section says
+otherwise. Each ECO adds or moves at most 250 instances, keeps the clock tree,
+macros, pins and pass-through registers, and puts its new flip-flops on
+existing clock leaves and scan chains. The placement keeps about 10% free
+sites around ``pab_fit`` and the scheduler for them.
 
-* Peak qualification. The lanes already pass each stream's peak and
-  next-highest magnitudes to ``pab_fit``, next to each polarization's fit
-  update. The ratio is defined on amplitude, and the magnitudes are squared,
-  so the compare uses the squared factors: the settings 2x, 2.5x, 3x and 4x
-  accept a peak when ``peak > 4*next``, ``peak > 6.25*next``, ``peak >
-  9*next`` and ``peak > 16*next``. Each factor is a sum of at most three
-  shifted copies of ``next`` (``6.25 = 4 + 2 + 0.25``), so the compare is
-  three adders and a comparator on 34 bits. ``CTRL.ratio`` and result bits
-  ``[121:120]`` are reserved for it.
-* Scheduler priority. The registered ``lock_status`` already passes the
-  scheduler on its way to ``pab_regs``, and the scheduler's start subcarrier
-  is one register loaded at each block start.
+The cell figures below are estimates from stand-alone Yosys and ABC mappings
+of small sketches onto the ASAP7 LVT library, before scan replacement and
+repair. Merged into the real units they can come out higher, and the counts
+that matter are those of each ECO's own run.
 
-The placement keeps about 10% free sites around ``pab_fit`` and the scheduler
-for new cells.
+Block timeline
+~~~~~~~~~~~~~~
+
+Both ECOs depend on when a block's records and beat reach the fit. We count
+edges of ``core_clk`` from the block's start edge ``S``, the edge that ends
+the cycle in which the scheduler decides to issue the block's first frame
+(``start_block`` in ``pab_scheduler``). A record is taken by the fit at the
+edge that ends the cycle in which its lane's ``out_valid`` is high. We
+measured the base figures by probing the base RTL in its ``latency`` and
+``workload`` runs at two lanes, and the ECO column adds the 35 cycles of the
+compare (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 21 21
+
+   * - Event
+     - Base
+     - From ``pab_eco1`` on
+   * - Start edge of a block that finds the engine idle, ``T`` being the
+       edge that transfers its last beat
+     - ``T + 3``
+     - ``T + 3``
+   * - X record of pair ``p`` taken (lane 0)
+     - ``S + 158 + 64p``
+     - same
+   * - Y record of pair ``p`` taken (lane 1)
+     - ``S + 166 + 64p``
+     - same
+   * - Start edge of the next block, back to back
+     - ``S + 1,024``
+     - same
+   * - Compare of the last record ends
+     -
+     - ``S + 1,163``
+   * - Result register loads and ``result_valid`` rises
+     - ``S + 1,132``
+     - ``S + 1,167``
+
+An idle engine is one with no frame in issue (the previous block's flush
+frame has ended) and no pilot memory access pending. The base's measured
+latency of 1,135 cycles is ``(S + 1,132) - T``.
+
+Peak qualification (pab_eco1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``pab_eco1`` on, a stream's peak is accepted only when it exceeds the
+next-highest non-adjacent lag by the ratio in ``CTRL.ratio``. The ratio is one
+of amplitudes and ``m`` is a squared magnitude, so the compare uses the square
+of the ratio. Times four, every factor is an integer, and that is how the
+hardware and the model compare. The compare is strict, so a peak equal to the
+product is rejected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 30 36
+
+   * - ``CTRL.ratio``
+     - Amplitude ratio
+     - Accepted when
+     - In integers
+   * - 0 (reset)
+     - 2x
+     - ``peak > 4*next``
+     - ``4*peak > 16*next``
+   * - 1
+     - 2.5x
+     - ``peak > 6.25*next``
+     - ``4*peak > 25*next``
+   * - 2
+     - 3x
+     - ``peak > 9*next``
+     - ``4*peak > 36*next``
+   * - 3
+     - 4x
+     - ``peak > 16*next``
+     - ``4*peak > 64*next``
+
+``peak`` and ``next`` are the full 32-bit magnitudes of "Magnitude and peak",
+not the 16-bit fields of the peak log. At 2x a peak of 401 against a next of
+100 is accepted, while peaks of 150 and 400 are rejected, because neither is
+above 400. At 2.5x a next of 3 needs a peak of 19 (18.75 rounded up). A stream
+of zero bins and a stream whose next equals its peak are rejected at every
+setting.
+
+The upper settings reject clean tones too. For a tone between two lags the
+next-highest non-adjacent lag is the one two lags from the nearer side, so
+the squared ratio falls as the delay moves away from a lag. The model gives
+8.99 for a noise-free tone exactly halfway between two lags and 15.98 at 0.4
+lag from the nearest one. So at 4x every stream whose delay lies 0.4 to 0.6
+of a lag past a lag is rejected without any noise, which is one stream in
+five for evenly spread delays, and a polarization whose common delay sits
+there is rejected in every block. At 3x only tones within about a
+thousandth of a lag of the halfway point are rejected, and 2x and 2.5x accept
+every clean tone.
+Noise lowers the ratio further. We keep the ratio on amplitude because that
+is how the requirement defines it, and the customer's low-OSNR qualification
+decides which settings are used.
+
+A polarization is rejected in a block when any of its 16 streams is rejected.
+The result beat then sets that polarization's flag (``reject_x`` in bit 120,
+``reject_y`` in bit 121) and keeps its fit:
+
+* ``intercept_x`` and ``slope_x`` repeat the previous beat's values when X is
+  rejected, and ``intercept_y`` and ``slope_y`` when Y is rejected.
+* ``skew`` repeats the previous beat's value unless both polarizations are
+  accepted, so every reported skew comes from two intercepts of one block.
+* The block number, start, pilot set, flat flags and loss flag describe the
+  block itself, as in the base.
+
+The previous beat is the last one sent since the core reset. Before the first
+one it reads 0, like ``RESULT0`` to ``RESULT3``, so a first block after a reset
+with a rejected Y stream reports ``intercept_y``, ``slope_y`` and ``skew`` as
+0. For example, if block 7 is fully accepted and block 8 has one X stream with
+a peak of 300 against a next of 100 at 2x, beat 8 carries block 7's
+``intercept_x``, ``slope_x`` and ``skew``, block 8's own Y fit and
+``reject_x`` set.
+
+Every stream is still written to the peak log, rejected or not. The log keeps
+only bits ``[31:16]`` of ``peak`` and ``next``, so it shows which stream
+failed only when those bits settle the compare. With magnitudes below 65,536,
+or a ratio within a few percent of the setting, software cannot tell from the
+log alone.
+
+The fit copies ``CTRL.ratio`` at the edge that takes the block's first X
+record (``S + 158``) and compares every stream of the block with that copy.
+The first X record's own compare starts in that same cycle and takes the
+ratio from the register being copied, so it uses the same value. A block
+therefore never mixes two settings. At most one block has passed its first
+record without having sent its beat, so after a write to ``CTRL.ratio`` the
+next result beat may use either value and every later beat uses the new one.
+
+Each polarization has a reject flag in ``pab_fit``. The flag clears at the
+edge that takes the polarization's first record of a block and is set by any
+compare of that polarization that fails. The flags feed the result register
+and its field enables when the beat is formed. They need no reset, because
+every beat comes after the first records of its block.
+
+Serial compare (pab_eco1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compare as written, three shifted copies of ``next`` added and compared
+with ``4*peak`` over 38 bits, maps to about 480 cells for each polarization.
+A bit-serial compare in ``pab_fit`` that reads each lane's peak and next
+through 32-to-1 multiplexers still needs 260 to 290 cells, most of them in the
+multiplexers. Neither fits the limit, so the compare is serial and the lanes
+shift their record to it.
+
+In each lane, ``out_peak`` and ``out_next`` rotate toward bit 0 by one place
+on every lane clock edge on which they are not loaded (bit ``i`` takes bit
+``i + 1``, and bit 31 takes bit 0). We checked the frozen synthesis
+(``make synth`` of RTL 8dd87da, as in run 006). Each lane holds
+``out_peak[0]`` to ``out_peak[31]`` and ``out_next[0]`` to ``out_next[31]`` as
+enable flip-flops (``$_DFFE_PP_``, a ``DFFHQNx1`` whose hold term is an
+``AO21`` input), so the rotation moves the hold input to the neighbouring bit
+and adds no cell.
+
+The divider delivers the record 11 lane clock edges after the load. Call
+``c`` the cycle in which the lane's ``out_valid`` is high. In cycle ``c`` the
+registers stand rotated by 11 places, so lane bit ``i`` holds record bit
+``(i + 11) mod 32``, and every later lane clock edge rotates them by one more.
+The peak log takes its ``peak`` and ``next`` fields from lane bits ``[20:5]``
+at the edge that ends cycle ``c``, the same edge at which the base takes bits
+``[31:16]``, and those lane bits hold record bits ``[31:16]`` then.
+
+``pab_fit`` has one compare per lane, started by the lane's ``out_valid``. It
+handles bit ``s`` of ``4*peak`` and of the selected multiple of ``next`` in
+cycle ``c + s``, for ``s`` from 0 to 37. 38 bits hold ``64*next``, which is
+below 2^38, so no carry is left after bit 37. The operands come from these
+places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Operand bit in cycle ``c + s``
+     - Source
+     - Reads as 0 for
+   * - ``next`` bit ``s``
+     - lane bit 21 of ``out_next``, which holds record bit ``s mod 32``
+     - ``s`` = 32 to 37
+   * - ``4*peak`` bit ``s``, that is ``peak`` bit ``s - 2``
+     - lane bit 19 of ``out_peak``, which holds record bit ``(s - 2) mod 32``
+     - ``s`` = 0, 1 and 34 to 37
+   * - ``(2^j)*next`` bit ``s``, ``j`` = 2 to 6
+     - stage ``j`` of a six-stage delay line fed with the masked ``next`` bit
+     - ``s`` < ``j`` (zeros in the line)
+
+The masks are needed because the registers wrap. Without them the bits of
+``next`` that come round again at ``s`` = 32 to 37 enter the product (2x with
+a peak of 16 and a next of 3 would be rejected).
+
+* A bit counter runs from 0 to 37. It stands at 0 while the compare is idle,
+  so cycle ``c`` is bit 0. A busy flop is set at the edge that ends cycle
+  ``c`` and cleared at the edge that ends cycle ``c + 37``, so it is high in
+  cycles ``c + 1`` to ``c + 37``.
+* The delay line shifts at every edge of the fit's clock. It takes ``next``
+  bit ``s`` for ``s`` up to 31 and 0 at every other time, idle cycles
+  included, so stage ``j`` holds ``next`` bit ``s - j`` and zeros below bit
+  ``j``. It needs no reset. Every compare ends with six zeros, and the core
+  reset keeps the fit's clock running with the compare idle for far more than
+  six cycles.
+* The copied ratio selects ``16n`` (stage 4), ``16n + 8n + n`` (stages 4 and
+  3 and the line's input), ``32n + 4n`` (stages 5 and 2) or ``64n`` (stage 6).
+  A 2-bit carry adds them, cleared for bit 0.
+* One flop keeps whether ``4*peak`` is greater so far. In each bit it takes
+  ``4*peak``'s bit wherever that differs from the product's bit, and it is
+  cleared for bit 0. A record that is not greater after bit 37 sets the reject
+  flag of its polarization at the edge that ends cycle ``c + 37``.
+* Each compare keeps the polarization of its record from the tag. At two
+  lanes lane 0 always carries X and lane 1 Y.
+
+Every flop of the compares, the ratio copy and the reject flags is on the
+fit's gated clock. The busy flops and the bit counters are reset with the core
+reset. The delay line, the carry, the greater flop, the polarization and the
+flags have no reset. The busy flops drive the lane clock gates (below), so
+the four-state simulation must show no unknown value on a lane's clock gate
+enable after the reset.
+
+Clock gates and latency (pab_eco1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rotation has to go on until bit 33 of the compare, which reads ``peak``
+bit 31, and the compare's flops have to be clocked until bit 37. Each lane's
+clock gate enable therefore gains its compare's busy flop as one more OR
+input, and the fit's gate enable gains both busy flops. The base fit opens
+its gate only on a record and while it forms the result, and its compares
+would otherwise stop halfway.
+
+The result is formed when both lanes' records are in the sums and both
+compares are idle. For the block's last record, taken at edge ``R``, the
+compare ends at ``R + 37``, the result pipeline starts in the cycle that ends
+at ``R + 38`` and the result register loads at ``R + 41``, 35 edges later than
+the base's ``R + 6``. The latency budget above becomes 1,173 of the 1,200
+cycles, and the testbench should measure 1,170. The pipeline still reads the
+sums, the reference, the header and the flat flags in place. Back to back,
+the next block's first record is taken at ``R + 56``, 18 cycles after the
+pipeline has read them.
+
+The clock gates keep running for longer after the last work. Counting, as
+the testbench's probes do, the first edge on which a clock no longer pulses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Clock
+     - Base
+     - From ``pab_eco1`` on
+   * - Lane, after its last bin ``L``
+     - last pulse ``L + 27``, stops 28 cycles after
+     - last pulse ``L + 64``, stops 65 cycles after
+   * - Fit, after its last record ``R``
+     - last pulse ``R + 7``, stops 8 cycles after
+     - last pulse ``R + 42``, stops 43 cycles after
+
+A lane takes its last record at ``L + 27`` and its compare keeps the clock on
+for 37 more edges. The fit's last pulse is the edge after the result register
+loads, because ``result_valid`` holds the gate open for one cycle. The
+probes' drain limits become 65 for the lanes and 43 for the fit.
+
+``CTRL.ratio`` is already stored in ``pab_regs``, reset to 0 and read back,
+so the ECO only wires it to ``pab_fit``. A sketch of one compare maps to 72
+to 74 cells, and the ratio copy, the flags, the field enables and the wait
+for the compares to about 20. With the three clock gate inputs and the
+steering of the two compares' results to the flags, the ECO comes to about
+175 cells before repair, and we allow up to 200.
+
+Scheduler priority (pab_eco2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``pab_eco2`` the scheduler keeps a copy of the registered ``lock_status``
+from the previous cycle. Subcarrier ``k`` drops at edge ``E`` when the north
+register samples ``lock_status[k]`` as 1 at edge ``E - 1`` and as 0 at edge
+``E``. The scheduler records drops between block starts. A block with start
+edge ``S`` takes the drops at edges ``E`` with ``S' - 1 <= E <= S - 2``,
+where ``S'`` is the previous block's start edge. It starts at the lowest
+subcarrier among them, or at ``block % 16`` when there is none, and the record
+clears. So:
+
+* Several drops before one block start give the lowest subcarrier. The others
+  are processed in that block's order like any subcarrier and get no priority
+  of their own later.
+* A drop followed by a rise before the block starts still counts.
+* A drop at ``S - 2`` shows in the register in the cycle before the start
+  cycle and counts for this block. A drop at ``S - 1`` shows in the start
+  cycle itself and counts for the next block.
+* The record is held clear while the core is in reset, so drops during a reset
+  are lost. The two lock registers have no reset, so the first block after a
+  reset takes the drops from the last edge that applies the reset on (a 1
+  sampled at the edge before it and a 0 at it is a drop). A subcarrier that is
+  unlocked when the reset ends has not dropped.
+* The first block after a reset starts at subcarrier 0, or at the lowest
+  subcarrier that dropped after the reset.
+* A block without a recorded drop starts at ``block % 16``, as in the base.
+  A drop therefore moves the start of one block and leaves the rest of the
+  rotation where it was. We chose this over continuing from the new start
+  because it needs no incrementer and keeps every other start predictable from
+  the block number.
+
+The start edge is not visible at the ports, but in two cases it follows from
+them exactly. A block that finds the engine idle starts at ``T + 3`` (Block
+timeline), so a drop at edge ``E <= T + 1`` counts for it and one at
+``E >= T + 2`` for the next block. The lock bits sampled at ``T + 2`` are the
+ones that the reference rule below reads. In back-to-back traffic without
+pilot memory accesses, a block that is full when the previous block's issue
+ends (``T + 3 <= S' + 1,024``) starts at exactly ``S' + 1,024``. Elsewhere a pilot
+memory access delays the next start by one cycle, and a block that fills
+during a flush frame waits up to 64 cycles for it. When the testbench checks
+drops at the ports in those cases, it keeps every drop at least 80 cycles
+from the start edge it expects, which covers one flush frame and 16 pilot
+slots. The boundary cycles themselves are checked in our RTL runs
+(``PAB_RTL_PROBES`` builds), whose probes see ``start_block``.
+
+The result beat's ``start`` field reports the subcarrier at which the block
+actually started, and the peak log entry of a record stays ``16*k + (block %
+16)``. The scheduler numbers a block's frames from a new 4-bit start register,
+loaded at each start edge, where the base uses the block number. That register
+is loaded again at the next start, which back to back comes at ``S + 1,024``,
+before the block's last records (``S + 1,054`` to ``S + 1,126``) and its beat
+(``S + 1,167``). So the fit must not read it. The fit copies the start,
+with the block number and the pilot set, from the tag of the block's first X
+record into its header register, as the base already does, and the beat
+reports that copy. This costs no cell in the fit.
+
+The fit's reference
+~~~~~~~~~~~~~~~~~~~
+
+The fit wraps every delay against the first record of each polarization in
+the block (section "Fit"). When that subcarrier has lost lock its delay can be
+anywhere, and if it lies near 32 lags from the locked ones, about half of the
+differences wrap the other way. The intercept then lands near the unlocked
+delay, and no flag says so. In the base revision and in ``pab_eco1`` this
+hazard remains, because one block in 16 starts at any subcarrier that stays
+unlocked. doc/interface.rst gives the rule for software. ``pab_eco2`` would
+make the hazard the rule, because it puts the subcarrier that just dropped
+first, so it settles the reference.
+
+* A block keeps the reference when a drop chose its start, or when the start
+  subcarrier's registered lock bit was 0 in the start cycle. A scheduler flop
+  holds this decision from the start edge. The fit reads it at each
+  polarization's first record (``S + 158`` and ``S + 166``), long before the
+  next start.
+* Otherwise the first record becomes the reference, as in the base.
+* A kept reference is the polarization's last reported intercept, read from
+  the intercept field of the result register at the edge that takes the
+  first record. Peak qualification holds that field when the polarization is
+  rejected, so a rejected record or block never becomes a reference. Back to
+  back, the previous block's beat loads at ``S + 143`` and the first X record
+  is taken at ``S + 158``, 15 cycles later (23 for Y).
+* Each polarization has a reference-valid flop, reset to 0 and set when the
+  result register loads that polarization's intercept. When a block must keep
+  the reference and the flop is 0, the polarization is rejected through the
+  hold path of peak qualification. Its reject flag is set at its first
+  record instead of cleared, and its intercept, slope and the skew repeat the
+  previous beat (0 after a reset).
+* The first record enters the sums with a difference of 0, as it does in the
+  base, so the kept reference stands in for its delay. The peak log still
+  holds the record's own delay.
+
+For example, block 34 starts at subcarrier 2 (``34 % 16``) with every
+subcarrier locked. The subcarriers read 4.7, 4.9, 5.1 and 5.3 lags in turn
+(0.6 lags of spread), and beat 34 reports an intercept of 5.000 lags. While
+block 34 runs, subcarrier 6 drops, so block 35 starts at 6 instead of 3, and
+subcarrier 6 now reads -27.0. Against -27.0 the other differences are 31.7 or
+31.9 for eight subcarriers and -31.9 or -31.7 for seven, so the base rule
+gives an intercept of -25.007 and a slope of -0.817 lag per unit of ``x``. In
+``pab_eco2`` block 35 keeps 5.000 as the reference. Subcarrier 6 enters as 0
+and the others as -0.3 to +0.3, and the fit gives an intercept of 4.993 and a
+slope of +0.0061 (beat 34 had +0.0059). Both polarizations read alike, so the
+skew is 0 and neither flag is set. Had subcarrier 6 dropped before block 0
+instead, block 0 would start at 6 with no intercept reported yet, and beat 0
+would carry both reject flags with every fit field 0.
+
+The last reported intercept is the mean of a whole block's delays, so it
+follows the locked delays block by block even when the same subcarrier drops
+before every block. After several rejected blocks it is older, but it only
+has to lie within 32 lags of this block's delays. Standing in for the unlocked
+delay, it moves the fit only by the difference between the two, where the
+unlocked stream could move the intercept by up to 2 lags (32 lags over 16
+streams). An unlocked subcarrier that is not first still enters the fit with
+its own delay, as in the base, and can move the intercept by up to 2 lags
+without a flag, unless peak qualification rejects its stream.
+
+A rule that waits for the first locked record would have to hold the records
+before it and pass them through the difference stage again, about 100 cells
+for one held record and more for several. Keeping the reported intercept
+needs a 2-to-1 multiplexer in front of each existing reference register
+(32 bits), the two valid flops and the first-record input of the reject
+flags.
+
+Sketches map the lock copy, the drop record, the priority encoder, the start
+register and the keep flop to about 150 cells in the scheduler, and the fit's
+part to about 40, about 190 cells in all. We expect 190 to 230 cells before
+repair once they are merged into the real units, which leaves little of the
+250 for repair buffers.
