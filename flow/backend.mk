@@ -41,6 +41,10 @@ $(STAMPS)/route: $(BUILD)/8_grt.odb FORCE
 .PHONY: eco
 eco: $(BUILD)/10_eco.odb
 
+# The base starts from its routed database, an ECO revision from its netlist change
+ECO_START ?= 9_route.odb
+export ECO_START
+
 # Each mode is timed before and after in a session of its own, and every one runs before the verdict.
 ECO_REPORTS := $(BUILD)/reports/10_eco_{before,after}_{func,shift}.txt
 
@@ -53,15 +57,25 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco
 	ECO_STEP=repair $(BACKEND) flow/eco.tcl 2>&1 | tee $(LOGS)/10_1_eco_repair.log
 	cp $(BUILD)/10_1_eco_repair.odb $(BUILD)/10_2_eco_unrouted.odb
 
-	# The route runs again after each release of a net that blocks a pin, and the clock wiring must come out unchanged.
+	# The route runs again after each release of the nets around a pin without access or a remaining violation, and
+	# the clock wiring must come out unchanged.
 	for attempt in 1 2 3 4 5 6 7 8; do \
 		ECO_STEP=route $(BACKEND) flow/eco.tcl > $(LOGS)/10_eco_$$attempt.log 2>&1 && break; \
+		[ $$attempt -lt 8 ] || { tail -n 5 $(LOGS)/10_eco_$$attempt.log; exit 1; }; \
 		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOGS)/10_eco_$$attempt.log); \
-		[ -n "$$pin" ] && [ $$attempt -lt 8 ] || { tail -n 5 $(LOGS)/10_eco_$$attempt.log; exit 1; }; \
-		echo "route attempt $$attempt: no access to $$pin"; \
-		ECO_STEP=release ECO_PIN="$$pin" $(BACKEND) flow/eco.tcl > $(LOGS)/10_eco_release_$$attempt.log 2>&1 || exit 1; \
+		if [ -n "$$pin" ]; then \
+			echo "route attempt $$attempt: no access to $$pin"; \
+			ECO_STEP=release ECO_PIN="$$pin" $(BACKEND) flow/eco.tcl > $(LOGS)/10_eco_release_$$attempt.log 2>&1 || exit 1; \
+		elif grep -q 'detailed route left [0-9]* violations' $(LOGS)/10_eco_$$attempt.log; then \
+			cp $(BUILD)/reports/10_eco_drc.rpt $(BUILD)/reports/10_eco_drc_$$attempt.rpt; \
+			echo "route attempt $$attempt: $$(grep -c '^ *bbox' $(BUILD)/reports/10_eco_drc_$$attempt.rpt) violations left"; \
+			ECO_STEP=release ECO_DRC=$(BUILD)/reports/10_eco_drc_$$attempt.rpt $(BACKEND) flow/eco.tcl \
+				> $(LOGS)/10_eco_release_$$attempt.log 2>&1 || exit 1; \
+		else \
+			tail -n 5 $(LOGS)/10_eco_$$attempt.log; exit 1; \
+		fi; \
 	done
-	openroad -python scripts/compare_clock_wires.py $(BUILD)/9_route.odb $(BUILD)/10_eco.odb \
+	openroad -python scripts/compare_clock_wires.py $(BUILD)/$(ECO_START) $(BUILD)/10_eco.odb \
 		2>&1 | tee $(BUILD)/reports/10_eco_clock_wires.txt
 	status=0; \
 	for mode in func shift; do \
@@ -74,7 +88,7 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco
 	cat $(BUILD)/reports/10_eco_timing.txt; \
 	exit $$status
 
-$(STAMPS)/eco: $(BUILD)/9_route.odb FORCE
+$(STAMPS)/eco: $(BUILD)/$(ECO_START) FORCE
 	@$(STAMP) $@ $< flow/load.tcl flow/eco.tcl constraints/pab_func.sdc constraints/pab_shift.sdc \
 		constraints/pab_shift_ports.sdc scripts/compare_clock_wires.py \
 		--text "threads $(BACKEND_CORES)"

@@ -4,6 +4,7 @@ source flow/load.tcl
 set ::clock_tree_built 1
 set step $::env(ECO_STEP)
 set reports $build_dir/reports
+set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "9_route.odb"}]
 
 # Report
 # A mode's SDC cannot be read over the other's, because OpenSTA neither replaces nor removes an input delay with a
@@ -13,7 +14,7 @@ set reports $build_dir/reports
 if {$step eq "report"} {
     set mode $::env(ECO_MODE)
     set stage $::env(ECO_STAGE)
-    set database [dict get {before 9_route after 10_eco} $stage]
+    set database [dict get [list before [file rootname $start] after 10_eco] $stage]
     set spef $build_dir/10_eco_$stage.spef
     read_db $build_dir/$database.odb
     if {![file exists $spef]} {
@@ -63,19 +64,36 @@ if {$step eq "report"} {
 }
 
 # Detailed route
-# Only the nets that the repair touched are routed. The router also rips up neighbouring wires where it repairs, so
-# every clock net's wire is detached and stands in as special wiring while it runs, and is attached again afterwards.
-# The router refuses guides on special nets (DRT-0218), so theirs are set aside too.
+# Only the nets that the repair touched are routed: they are the ones without a wire. The router's passes after the
+# first rip up and route again every net in each region that they visit, and a first trial that held only the clock
+# nets walked the whole design, had 2,300 to 2,700 violations after its first pass and stopped in its third with
+# DRT-1231 on pins of untouched nets (run 012). So every net that still has its wire, clock nets included, is held:
+# its wire is detached and stands in as special wiring, which the router keeps as it is, and is attached again
+# afterwards. The router refuses guides on special nets (DRT-0218), so theirs are set aside too.
 if {$step eq "route"} {
     load_stage 10_2_eco_unrouted.odb
     set block [ord::get_db_block]
     set_routing_layers -signal M2-M7 -clock M4-M7
 
+    # The routed database keeps the router's access points. Left in place, they crash the router's final write
+    # (a segmentation fault in dbITerm::setAccessPoint) once nets are special, so they are computed anew.
+    foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+    }
+
     set held {}
+    set routed 0
+    set held_clock 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+        if {[$net isSpecial]} continue
         set wire [$net getWire]
-        if {$wire eq "NULL"} { error "clock net [$net getName] has no wire" }
+        if {$wire eq "NULL"} {
+            if {[$net getSigType] eq "CLOCK"} { error "clock net [$net getName] has no wire" }
+            if {[$net getITermCount] + [$net getBTermCount] > 1} { incr routed }
+            continue
+        }
+        if {[$net getSigType] eq "CLOCK"} { incr held_clock }
         set special [odb::dbSWire_create $net ROUTED]
         set paths [odb::dbWirePathItr]
         set path [odb::dbWirePath]
@@ -103,9 +121,11 @@ if {$step eq "route"} {
         $net setSpecial
         lappend held $net $wire $special $guides
     }
-    puts "Clock wiring held on [expr {[llength $held] / 4}] nets"
+    puts "Wiring held on [expr {[llength $held] / 4}] nets, $held_clock of them clock nets; $routed nets to route"
 
-    detailed_route -output_drc $reports/10_eco_drc.rpt -verbose 1
+    # A violation against a held wire cannot be repaired by the router, so the route ends after a few passes of
+    # repair, and every held net that a remaining violation names is released for the next attempt.
+    detailed_route -output_drc $reports/10_eco_drc.rpt -verbose 1 -droute_end_iter 10
     set violations [drt::detailed_route_num_drvs]
 
     foreach {net wire special guides} $held {
@@ -118,6 +138,7 @@ if {$step eq "route"} {
     # ASAP7 has no antenna rules and the platform no diode cell, so the check only shows that it ran.
     check_antennas -report_file $reports/10_eco_antennas.txt
     set summary [open $reports/10_eco_violations.txt a]
+    puts $summary "held nets [expr {[llength $held] / 4}], routed nets $routed"
     puts $summary "router violations $violations"
     puts $summary "antenna violations [ant::antenna_violation_count]"
     close $summary
@@ -129,42 +150,79 @@ if {$step eq "route"} {
 }
 
 # Release
-# The router stops with DRT-1231 where an untouched net's wire blocks the access to a pin. That net's wire is taken
-# out, and the route runs again. In the pass-through register columns the next register's pin failed in the next
-# attempt (pass_out[374] and then pass_out[370], 14 minutes each), so the signal nets of every cell within 2 um of
-# the named one are taken out too.
+# Two things stop the route: DRT-1231 on a pin that a held wire leaves without access, and violations against held
+# wires, which the router cannot move. The signal nets of every cell within 2 um of the named pin, or of the cells
+# under a violation and the nets that it names, lose their wires, and the route runs again. Clock nets are never
+# released.
 if {$step eq "release"} {
     read_db $build_dir/10_2_eco_unrouted.odb
     set block [ord::get_db_block]
-    set pin $::env(ECO_PIN)
-    set slash [string last / $pin]
-    set name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-    if {$inst eq "NULL"} { error "no instance for pin $pin" }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {[$net getSigType] eq "CLOCK"} { error "the router has no access to clock pin $pin" }
+    set units [$block getDbUnitsPerMicron]
+    set boxes {}
+    set named {}
 
-    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-    set box [$inst getBBox]
-    set released {}
+    if {[info exists ::env(ECO_PIN)]} {
+        set pin $::env(ECO_PIN)
+        set slash [string last / $pin]
+        set name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+        if {$inst eq "NULL"} { error "no instance for pin $pin" }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {[$net getSigType] eq "CLOCK"} { error "the router has no access to clock pin $pin" }
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set cause "pin $pin"
+    } else {
+        set report [open $::env(ECO_DRC)]
+        foreach line [split [read $report] \n] {
+            if {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
+                lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+            } elseif {[regexp {srcs:} $line]} {
+                foreach {-> name} [regexp -all -inline {net:(\S+)} $line] { lappend named $name }
+            }
+        }
+        close $report
+        if {[llength $boxes] == 0} { error "no violation read from $::env(ECO_DRC)" }
+        set cause "[llength $boxes] violations"
+    }
+
+    set candidates {}
+    foreach name $named {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net ne "NULL"} { lappend candidates $net }
+    }
+    set margin [expr {[info exists ::env(ECO_PIN)] ? 2 * $units : 0}]
     foreach neighbour [$block getInsts] {
         set other [$neighbour getBBox]
-        if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin} continue
-        if {[$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} continue
+        set near 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$other xMax] < $x0 - $margin || [$other xMin] > $x1 + $margin} continue
+            if {[$other yMax] < $y0 - $margin || [$other yMin] > $y1 + $margin} continue
+            set near 1
+            break
+        }
+        if {!$near} continue
         foreach iterm [$neighbour getITerms] {
-            set candidate [$iterm getNet]
-            if {$candidate eq "NULL" || [$candidate isSpecial] || [$candidate getSigType] eq "CLOCK"} continue
-            set wire [$candidate getWire]
-            if {$wire eq "NULL"} continue
-            odb::dbWire_destroy $wire
-            lappend released [$candidate getName]
+            if {[$iterm getNet] ne "NULL"} { lappend candidates [$iterm getNet] }
         }
     }
+
+    set released {}
+    foreach net $candidates {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        odb::dbWire_destroy $wire
+        lappend released [$net getName]
+    }
     set summary [open $reports/10_eco_violations.txt a]
-    puts $summary "released [llength $released] nets around $pin"
+    puts $summary "released [llength $released] nets around $cause"
     close $summary
-    puts "Released [llength $released] nets around $pin"
+    puts "Released [llength $released] nets around $cause"
+    if {[llength $released] == 0} { error "no net to release around $cause" }
     write_db $build_dir/10_2_eco_unrouted.odb
     exit
 }
@@ -172,7 +230,7 @@ if {$step eq "release"} {
 if {$step ne "repair"} {
     error "ECO_STEP must be repair, route, release or report"
 }
-load_stage 9_route.odb
+load_stage $start
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
