@@ -226,6 +226,15 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      -
      -
      -
+   * - 013
+     - ECO route of run 012's repair
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
 
 Records
 -------
@@ -248,3 +257,5 @@ Records
   point, the SPEF fault of nets named like their instances, and an ECO trial.
 * ``012_closure.rst``: the closure run with the new ECO stage, which stopped
   in the ECO's route step.
+* ``013_eco_route.rst``: why the ECO route stopped, and the route step that
+  routes only the touched nets.
