@@ -632,7 +632,8 @@ or a ratio within a few percent of the setting, software cannot tell from the
 log alone.
 
 The fit copies ``CTRL.ratio`` at the edge that takes the block's first X
-record (``S + 158``) and compares every stream of the block with that copy.
+record (``S + 158``), decoded as the three selects of the multiple that the
+compares use, and compares every stream of the block with that copy.
 The first X record's own compare starts in that same cycle and takes the
 ratio from the register being copied, so it uses the same value. A block
 therefore never mixes two settings. At most one block has passed its first
@@ -716,13 +717,15 @@ a peak of 16 and a next of 3 would be rejected).
   ``4*peak``'s bit wherever that differs from the product's bit, and it is
   cleared for bit 0. A record that is not greater after bit 37 sets the reject
   flag of its polarization at the edge that ends cycle ``c + 37``.
-* Each compare keeps the polarization of its record from the tag. At two
-  lanes lane 0 always carries X and lane 1 Y.
+* Each compare reads the polarization of its record from the lane's tag when
+  it ends. The tag is not loaded again until at least 52 cycles after the
+  record, so it still holds the record's polarization at bit 37. At two lanes
+  lane 0 always carries X and lane 1 Y.
 
 Every flop of the compares, the ratio copy and the reject flags is on the
 fit's gated clock. The busy flops and the bit counters are reset with the core
-reset. The delay line, the carry, the greater flop, the polarization and the
-flags have no reset. The busy flops drive the lane clock gates (below), so
+reset. The delay line, the carry, the greater flop and the flags have no
+reset. The busy flops drive the lane clock gates (below), so
 the four-state simulation must show no unknown value on a lane's clock gate
 enable after the reset.
 
@@ -773,7 +776,10 @@ so the ECO only wires it to ``pab_fit``. A sketch of one compare maps to 72
 to 74 cells, and the ratio copy, the flags, the field enables and the wait
 for the compares to about 20. With the three clock gate inputs and the
 steering of the two compares' results to the flags, the ECO comes to about
-175 cells before repair, and we allow up to 200.
+175 cells before repair, and we allow up to 200. The synthesis of the
+patched RTL gives 77 cells for each compare (16 flip-flops) and 44 for the
+qualification (9 flip-flops), 198 new cells with 41 flip-flops, plus a few
+cells of edits in ``pab_fit``. The layout's own count is the ECO run's.
 
 Scheduler priority (pab_eco2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -902,4 +908,7 @@ Sketches map the lock copy, the drop record, the priority encoder, the start
 register and the keep flop to about 150 cells in the scheduler, and the fit's
 part to about 40, about 190 cells in all. We expect 190 to 230 cells before
 repair once they are merged into the real units, which leaves little of the
-250 for repair buffers.
+250 for repair buffers. The synthesis of the patched RTL gives 159 cells with
+37 flip-flops for the start selection and 9 with 2 for the reference-valid
+flops, plus the fit's 2-to-1 reference multiplexer (about 32 cells, not
+separable in the synthesis from the mapper's changes), so about 200 cells.

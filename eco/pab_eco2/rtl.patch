@@ -1,0 +1,289 @@
+diff -ruN a/rtl/files.f b/rtl/files.f
+--- a/rtl/files.f
++++ b/rtl/files.f
+@@ -8,6 +8,7 @@
+ rtl/pab_capture.sv
+ rtl/pab_spectrum_store.sv
+ rtl/pab_pilot_ref.sv
++rtl/pab_start_select.sv
+ rtl/pab_scheduler.sv
+ rtl/pab_derotate.sv
+ rtl/pab_ifft_stage.sv
+@@ -20,6 +21,7 @@
+ rtl/pab_peak_log.sv
+ rtl/pab_peak_compare.sv
+ rtl/pab_peak_qualify.sv
++rtl/pab_reference_valid.sv
+ rtl/pab_fit.sv
+ rtl/pab_regs.sv
+ rtl/pab_apb_bridge.sv
+diff -ruN a/rtl/pab.sv b/rtl/pab.sv
+--- a/rtl/pab.sv
++++ b/rtl/pab.sv
+@@ -73,6 +73,7 @@
+   logic                            busy;
+   logic [15:0]                     lock_north;
+   logic [15:0]                     lock_south;
++  logic                            keep_reference;
+   logic                            pilot_slot;
+   logic                            pilot_read_set;
+   logic [LANES-1:0]                read_valid;
+@@ -224,6 +225,7 @@
+     .busy           (busy),
+     .lock_in        (lock_north),
+     .lock_out       (lock_south),
++    .keep_reference (keep_reference),
+     .pilot_req      (pilot_req),
+     .pilot_slot     (pilot_slot),
+     .pilot_read_set (pilot_read_set),
+@@ -316,6 +318,7 @@
+     .compare_busy (compare_busy),
+     .loss_event   (loss_event),
+     .ratio        (ratio),
++    .keep_reference (keep_reference),
+     .result_valid (result_valid),
+     .result_data  (result_data),
+     .result_event (result_event),
+diff -ruN a/rtl/pab_fit.sv b/rtl/pab_fit.sv
+--- a/rtl/pab_fit.sv
++++ b/rtl/pab_fit.sv
+@@ -25,6 +25,7 @@
+ 
+   input  logic         loss_event,
+   input  logic [1:0]   ratio,
++  input  logic         keep_reference,
+ 
+   // Result beat
+   output logic         result_valid,
+@@ -102,6 +103,7 @@
+   logic [1:0]         reject;
+   logic [1:0]         result_reject;
+   logic [1:0]         last_ready;
++  logic [1:0]         unreferenced;
+ 
+   logic enable;
+   logic gated_clk;
+@@ -156,6 +158,7 @@
+     .lane1_peak_bit     (lane1_peak[19]),
+     .lane1_next_bit     (lane1_next[21]),
+     .first_record       (in_valid & {in_tag[1][FIRST], in_tag[0][FIRST]}),
++    .unreferenced       (unreferenced),
+     .result_load        (form_valid[2]),
+     .last_record        (diff_valid & diff_last),
+     .compare_busy       (compare_busy),
+@@ -164,6 +167,15 @@
+     .last_ready         (last_ready)
+   );
+ 
++  pab_reference_valid u_reference_valid (
++    .clk            (gated_clk),
++    .rst            (rst),
++    .keep_reference (keep_reference),
++    .result_load    (form_valid[2]),
++    .reject         (reject),
++    .unreferenced   (unreferenced)
++  );
++
+   // Clock gate
+   assign form_go = done == 2'b11;
+   assign enable = rst || lane0_valid || lane1_valid || record_valid != 2'b00 || diff_valid != 2'b00 || form_go ||
+@@ -191,8 +203,9 @@
+       record_last[p] <= in_tag[p][LAST];
+       record_k[p] <= in_tag[p][K_LSB +: 4];
+       record_delay[p] <= in_delay[p];
++      // A block that keeps the reference takes the last reported intercept
+       if (in_valid[p] && in_tag[p][FIRST]) begin
+-        reference[p] <= in_delay[p];
++        reference[p] <= keep_reference ? result_fields[16*p +: 16] : in_delay[p];
+       end
+       if (in_valid[p]) begin
+         flat_any[p] <= in_flat[p] || (flat_any[p] && !in_tag[p][FIRST]);
+diff -ruN a/rtl/pab_peak_qualify.sv b/rtl/pab_peak_qualify.sv
+--- a/rtl/pab_peak_qualify.sv
++++ b/rtl/pab_peak_qualify.sv
+@@ -1,9 +1,10 @@
+ // Peak qualification in the fit. Each lane's record goes through its own
+ // serial compare against the ratio copied at the block's first record, and a
+ // polarization is rejected for the block when any of its records fails. The
+-// flags clear at the polarization's first record and are kept in the result
+-// register with the beat. A polarization's last record is passed on to the
+-// result pipeline only once both compares have ended.
++// flags start at the polarization's first record, set there only when the
++// block has no reference, and are kept in the result register with the beat.
++// A polarization's last record is passed on to the result pipeline only
++// once both compares have ended.
+ module pab_peak_qualify (
+   input  logic       clk,
+   input  logic       rst,
+@@ -21,6 +22,7 @@
+ 
+   // First record of each polarization, index 0 for X and 1 for Y
+   input  logic [1:0] first_record,
++  input  logic [1:0] unreferenced,
+   input  logic       result_load,
+   input  logic [1:0] last_record,
+ 
+@@ -86,7 +88,7 @@
+ 
+     always_ff @(posedge clk) begin
+       if (first_record[p]) begin
+-        reject[p] <= 1'b0;
++        reject[p] <= unreferenced[p];
+       end else if (failed[p]) begin
+         reject[p] <= 1'b1;
+       end
+diff -ruN a/rtl/pab_reference_valid.sv b/rtl/pab_reference_valid.sv
+--- a/rtl/pab_reference_valid.sv
++++ b/rtl/pab_reference_valid.sv
+@@ -0,0 +1,25 @@
++// Reference-valid flags of the fit, one per polarization
++module pab_reference_valid (
++  input  logic       clk,
++  input  logic       rst,
++  input  logic       keep_reference,
++  input  logic       result_load,
++  input  logic [1:0] reject,
++  output logic [1:0] unreferenced
++);
++
++  logic [1:0] valid;
++
++  // Set once the result register holds an intercept of the polarization
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      valid <= 2'b00;
++    end else if (result_load) begin
++      valid <= valid | ~reject;
++    end
++  end
++
++  // A block that keeps the reference has none until then
++  assign unreferenced = {2{keep_reference}} & ~valid;
++
++endmodule
+diff -ruN a/rtl/pab_scheduler.sv b/rtl/pab_scheduler.sv
+--- a/rtl/pab_scheduler.sv
++++ b/rtl/pab_scheduler.sv
+@@ -1,8 +1,9 @@
+ // Scheduler. It takes full banks in order and issues their streams as
+ // frames of 64 cycles, lane 0 first and lane 1 the same sequence eight
+-// cycles later, starting each block at subcarrier block % 16. After the last
+-// real frame a flush frame pushes the record out of the lanes if nothing
+-// waits, and a pending APB pilot access takes the cycle before a frame.
++// cycles later, starting each block at subcarrier block % 16 or at the lowest
++// subcarrier that dropped lock. After the last real frame a flush frame
++// pushes the record out of the lanes if nothing waits, and a pending APB
++// pilot access takes the cycle before a frame.
+ module pab_scheduler #(
+   parameter int LANES = 2,
+   parameter int TAG_WIDTH = 24
+@@ -23,6 +24,7 @@
+   output logic                          busy,
+   input  logic [15:0]                   lock_in,
+   output logic [15:0]                   lock_out,
++  output logic                          keep_reference,
+ 
+   // Pilot memory
+   input  logic                          pilot_req,
+@@ -99,6 +101,7 @@
+   logic [TAG_WIDTH-1:0] new_tag;
+ 
+   logic [LANES-1:0] lane_load;
++  logic [3:0]      start_subcarrier;
+   logic            release_bank_now;
+   logic            released_bank;
+ 
+@@ -118,12 +121,23 @@
+   assign new_number = start_block ? next_block : block_number;
+   assign new_set = start_block ? pilot_set : block_set;
+   assign new_bank = start_block ? next_bank : block_bank;
+-  assign new_subcarrier = new_number[3:0] + new_pair;
++  assign new_subcarrier = start_subcarrier + new_pair;
+   assign new_first = new_pair == 4'd0;
+   assign new_last_polarization = new_pair == 4'd15;
+   assign new_last_frame = new_last_polarization && ((LANES > 1) || new_polarization);
+   assign new_tag = {new_set, new_number, new_last_polarization, new_first, new_polarization, new_subcarrier};
+ 
++  // Start subcarrier
++  pab_start_select u_start_select (
++    .clk            (clk),
++    .rst            (rst),
++    .lock           (lock_in),
++    .start_block    (start_block),
++    .rotation       (next_block[3:0]),
++    .start          (start_subcarrier),
++    .keep_reference (keep_reference)
++  );
++
+   // Block progress
+   always_ff @(posedge clk) begin
+     if (rst) begin
+diff -ruN a/rtl/pab_start_select.sv b/rtl/pab_start_select.sv
+--- a/rtl/pab_start_select.sv
++++ b/rtl/pab_start_select.sv
+@@ -0,0 +1,65 @@
++// Start subcarrier of each block. Falling bits of the registered lock status
++// are recorded between block starts, and a block starts at the lowest
++// subcarrier that dropped, or at block % 16 when none did. The block keeps
++// the fit's reference when a drop chose its start or the start subcarrier
++// was unlocked in the start cycle.
++module pab_start_select (
++  input  logic        clk,
++  input  logic        rst,
++  input  logic [15:0] lock,
++  input  logic        start_block,
++  input  logic [3:0]  rotation,
++  output logic [3:0]  start,
++  output logic        keep_reference
++);
++
++  logic [15:0] lock_previous;
++  logic [15:0] dropped;
++  logic [15:0] dropped_now;
++  logic        any_dropped;
++  logic [3:0]  lowest;
++  logic [3:0]  chosen;
++  logic [3:0]  block_start;
++
++  // Drops since the last block start
++  // A drop that first shows in the start cycle counts for the next block.
++  always_ff @(posedge clk) begin
++    lock_previous <= lock;
++  end
++
++  assign dropped_now = lock_previous & ~lock;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      dropped <= '0;
++    end else if (start_block) begin
++      dropped <= dropped_now;
++    end else begin
++      dropped <= dropped | dropped_now;
++    end
++  end
++
++  // Lowest dropped subcarrier
++  always_comb begin
++    lowest = 4'd0;
++    for (int k = 15; k >= 0; k--) begin
++      if (dropped[k]) begin
++        lowest = 4'(k);
++      end
++    end
++  end
++
++  assign any_dropped = dropped != '0;
++  assign chosen = any_dropped ? lowest : rotation;
++
++  // Start register and reference decision
++  always_ff @(posedge clk) begin
++    if (start_block) begin
++      block_start <= chosen;
++      keep_reference <= any_dropped || !lock[rotation];
++    end
++  end
++
++  assign start = start_block ? chosen : block_start;
++
++endmodule
