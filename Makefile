@@ -203,6 +203,7 @@ ci: test-model
 
 include flow/backend.mk
 include flow/views.mk
+include flow/revisions.mk
 
 # ---------------------------------------------------------------------------
 # Sign-off of the whole block

@@ -44,6 +44,7 @@ eco: $(BUILD)/10_eco.odb
 # The base starts from its routed database, an ECO revision from its netlist change
 ECO_START ?= 9_route.odb
 export ECO_START
+CLOCK_WIRES_FROM ?= $(BUILD)/$(ECO_START)
 
 # Each mode is timed before and after in a session of its own, and every one runs before the verdict.
 ECO_REPORTS := $(BUILD)/reports/10_eco_{before,after}_{func,shift}.txt
@@ -68,14 +69,14 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco
 			ECO_STEP=release ECO_PIN="$$pin" $(BACKEND) flow/eco.tcl > $(LOGS)/10_eco_release_$$attempt.log 2>&1 || exit 1; \
 		elif grep -q 'detailed route left [0-9]* violations' $(LOGS)/10_eco_$$attempt.log; then \
 			cp $(BUILD)/reports/10_eco_drc.rpt $(BUILD)/reports/10_eco_drc_$$attempt.rpt; \
-			echo "route attempt $$attempt: $$(grep -c '^ *bbox' $(BUILD)/reports/10_eco_drc_$$attempt.rpt) violations left"; \
+			echo "route attempt $$attempt: $$(grep -c '^[[:space:]]*bbox' $(BUILD)/reports/10_eco_drc_$$attempt.rpt) violations left"; \
 			ECO_STEP=release ECO_DRC=$(BUILD)/reports/10_eco_drc_$$attempt.rpt $(BACKEND) flow/eco.tcl \
 				> $(LOGS)/10_eco_release_$$attempt.log 2>&1 || exit 1; \
 		else \
 			tail -n 5 $(LOGS)/10_eco_$$attempt.log; exit 1; \
 		fi; \
 	done
-	openroad -python scripts/compare_clock_wires.py $(BUILD)/$(ECO_START) $(BUILD)/10_eco.odb \
+	openroad -python scripts/compare_clock_wires.py $(CLOCK_WIRES_FROM) $(BUILD)/10_eco.odb \
 		2>&1 | tee $(BUILD)/reports/10_eco_clock_wires.txt
 	status=0; \
 	for mode in func shift; do \

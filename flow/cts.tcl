@@ -39,6 +39,53 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_cts -out_file $reports/7_cts_tree.txt
 
+# Registers on branch nets
+# The builder leaves a few registers on a branch net among the leaf buffers it drives. One of them, a pass-through
+# register on a BUFx24 branch with 21 leaf buffers up to 28 um away, read 67.5 ps of clock slew at typical once
+# routed, over the tree's 60 ps target (run 014). Each such register moves to the nearest leaf buffer on its branch,
+# which also gives it the depth of its neighbours.
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set source ""
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set source $inst
+        } elseif {[$iterm getIoType] ne "INPUT" || [$master isBlock] || [string match clkload* [$inst getName]]} {
+            continue
+        } elseif {[string match clkbuf_leaf_* [$inst getName]]} {
+            lappend leaves $inst
+        } elseif {![regexp {^(BUF|INV|ICG)} [$master getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {$source eq "" || [string match clkbuf_leaf_* [$source getName]] || ![string match clkbuf_* [$source getName]]} {
+        continue
+    }
+    if {![llength $leaves]} continue
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest ""
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $leaf
+                set best $distance
+            }
+        }
+        set leaf_net [[$nearest findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $leaf_net
+        puts [format "Register [[$iterm getInst] getName] moved from [$net getName] to [$leaf_net getName], %.1f um away" \
+            [expr {$best / double($dbu)}]]
+    }
+}
+estimate_parasitics -placement
+
 # Clock slew
 # A tree net whose loads see more than 40 ps of slew at the slow corner gets its driver sized up a step, in up to
 # three rounds, so that every clock pin stays under the tree's 60 ps target (specification, section Clocks, resets and

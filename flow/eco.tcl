@@ -6,6 +6,28 @@ set step $::env(ECO_STEP)
 set reports $build_dir/reports
 set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "9_route.odb"}]
 
+# Clock leaf nets to which a functional ECO added flip-flops, routed again with their drivers unchanged
+set clock_reroute {}
+if {[info exists ::env(ECO_CLOCK_REROUTE)]} {
+    set clock_reroute [split [string trim [exec cat $::env(ECO_CLOCK_REROUTE)]] \n]
+}
+
+# Markers of the router's check, each as its lines
+proc markers {path} {
+    set found {}
+    set marker {}
+    foreach line [split [exec cat $path] \n] {
+        set line [string trim $line]
+        if {[string match "violation type:*" $line] && [llength $marker]} {
+            lappend found $marker
+            set marker {}
+        }
+        if {$line ne ""} { lappend marker $line }
+    }
+    if {[llength $marker]} { lappend found $marker }
+    return $found
+}
+
 # Report
 # A mode's SDC cannot be read over the other's, because OpenSTA neither replaces nor removes an input delay with a
 # reference pin. Each mode and database is timed in a session of its own, as the sign-off does. Extraction drops the
@@ -89,7 +111,9 @@ if {$step eq "route"} {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} {
-            if {[$net getSigType] eq "CLOCK"} { error "clock net [$net getName] has no wire" }
+            if {[$net getSigType] eq "CLOCK" && [$net getName] ni $clock_reroute} {
+                error "clock net [$net getName] has no wire"
+            }
             if {[$net getITermCount] + [$net getBTermCount] > 1} { incr routed }
             continue
         }
@@ -107,6 +131,15 @@ if {$step eq "route"} {
                     set via [$shape getTechVia]
                     if {$via eq "NULL"} { set via [$shape getVia] }
                     odb::dbSBox_create $special $via $x $y NONE
+
+                    # The router keeps clear of a held via's cut but not of its metal: new vias came 14 nm corner to
+                    # corner from held ones (run 014). The metal of each held via is held as rectangles too.
+                    foreach box [$via getBoxes] {
+                        set layer [$box getTechLayer]
+                        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                        odb::dbSBox_create $special $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] NONE
+                    }
                 } else {
                     odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
                         [$shape yMax] NONE
@@ -135,11 +168,27 @@ if {$step eq "route"} {
         foreach guide $guides { odb::dbGuide_create $net {*}$guide }
     }
 
+    # The router's own check of the whole layout, every net as routed, against the same check of the start. The
+    # check finds about 960 markers on a layout that the router finished clean, so only new markers count. They are
+    # added to the router's violations, and the nets under them are released as the router's are.
+    drt::check_drc -output_file $reports/10_eco_check.rpt
+    set known {}
+    foreach marker [markers $reports/10_eco_check_start.rpt] { dict set known $marker 1 }
+    set new_markers [lmap marker [markers $reports/10_eco_check.rpt] {
+        if {[dict exists $known $marker]} continue
+        set marker
+    }]
+    set checked [llength $new_markers]
+    set report [open $reports/10_eco_drc.rpt a]
+    foreach marker $new_markers { puts $report [join $marker \n] }
+    close $report
+    set violations [expr {$violations + $checked}]
+
     # ASAP7 has no antenna rules and the platform no diode cell, so the check only shows that it ran.
     check_antennas -report_file $reports/10_eco_antennas.txt
     set summary [open $reports/10_eco_violations.txt a]
     puts $summary "held nets [expr {[llength $held] / 4}], routed nets $routed"
-    puts $summary "router violations $violations"
+    puts $summary "router violations [expr {$violations - $checked}], in the check of the whole layout $checked"
     puts $summary "antenna violations [ant::antenna_violation_count]"
     close $summary
     write_db $build_dir/10_eco.odb
@@ -234,6 +283,7 @@ load_stage $start
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+drt::check_drc -output_file $reports/10_eco_check_start.rpt
 foreach scene {slow fast} { read_spef -corner $scene $build_dir/10_eco_before.spef }
 read_sdc constraints/pab_func.sdc
 report_worst_slack -max
@@ -273,6 +323,11 @@ foreach net [$block getNets] {
 foreach object $frozen { $object setDoNotTouch 1 }
 
 global_route -start_incremental
+foreach name $clock_reroute {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { error "$name is not a clock net" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 
 # Slew and capacitance
 # A net that repair changes loses its extracted parasitics and is timed without wire until the reroute (EST-0027),

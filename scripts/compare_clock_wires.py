@@ -24,6 +24,16 @@ def wiring(net):
     return hashlib.sha256("\n".join(entries).encode()).hexdigest()
 
 
+def sinks(net):
+    return {f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in net.getITerms()
+            if iterm.isInputSignal()}
+
+
+def driver(net):
+    return sorted(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in net.getITerms()
+                  if iterm.isOutputSignal())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("before")
@@ -35,6 +45,7 @@ def main():
 
     clock_nets = [net for net in before.getNets() if net.getSigType() == "CLOCK"]
     changed = []
+    rewired = []
     for net in clock_nets:
         original = wiring(net)
         if original is None:
@@ -46,7 +57,11 @@ def main():
         elif twin.getSigType() != "CLOCK":
             changed.append(f"{net.getName()} is no longer a clock net")
         elif wiring(twin) != original:
-            changed.append(f"{net.getName()} is wired differently")
+            # A leaf net that a functional ECO gave new flip-flops is routed again; its driver stays.
+            if sinks(twin) > sinks(net) and driver(twin) == driver(net) and wiring(twin) is not None:
+                rewired.append(f"{net.getName()} ({len(sinks(twin) - sinks(net))} new sinks)")
+            else:
+                changed.append(f"{net.getName()} is wired differently")
 
     added = [net.getName() for net in after.getNets()
              if net.getSigType() == "CLOCK" and before.findNet(net.getName()) is None]
@@ -62,7 +77,12 @@ def main():
     if changed:
         print(f"compare_clock_wires: {len(changed)} of {len(clock_nets)} clock nets changed")
         sys.exit(1)
-    print(f"compare_clock_wires: all {len(clock_nets)} clock nets wired as before")
+    for line in rewired:
+        print(f"REROUTED {line}")
+    if rewired:
+        print(f"compare_clock_wires: all {len(clock_nets) - len(rewired)} other clock nets wired as before")
+    else:
+        print(f"compare_clock_wires: all {len(clock_nets)} clock nets wired as before")
 
 
 main()

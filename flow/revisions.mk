@@ -1,0 +1,79 @@
+# pab ECO revisions: each is built in a tree of its own, the frozen files with its patches (scripts/eco_tree.sh),
+# from its start database. ECO 1 starts from the base's final layout and ECO 2 from ECO 1's.
+
+REVISION_MAKE := $(MAKE) --no-print-directory -C
+
+.PHONY: eco-trees eco1 eco2 signoff-eco1 signoff-eco2 bench-eco1 bench-eco2
+eco-trees:
+	scripts/eco_tree.sh
+
+eco1: eco-trees $(BUILD)/final.odb
+	$(REVISION_MAKE) build/pab_eco1/tree revision REVISION=pab_eco1 REVISION_FROM=$(CURDIR)/$(BUILD) \
+		ECO_START=9_netlist.odb
+
+eco2: eco1
+	$(REVISION_MAKE) build/pab_eco2/tree revision REVISION=pab_eco2 \
+		REVISION_FROM=$(CURDIR)/build/pab_eco1/tree/$(BUILD) ECO_START=9_netlist.odb
+
+bench-eco1: eco-trees
+	$(REVISION_MAKE) build/pab_eco1/tree bench
+
+bench-eco2: eco-trees
+	$(REVISION_MAKE) build/pab_eco2/tree bench
+
+# Sign-off of a revision, with its own checks beside it, inside its tree
+signoff-eco1: eco1
+	$(REVISION_MAKE) build/pab_eco1/tree revision-signoff REVISION=pab_eco1 REVISION_FROM=$(CURDIR)/$(BUILD) \
+		ECO_START=9_netlist.odb
+
+signoff-eco2: eco2
+	$(REVISION_MAKE) build/pab_eco2/tree revision-signoff REVISION=pab_eco2 \
+		REVISION_FROM=$(CURDIR)/build/pab_eco1/tree/$(BUILD) ECO_START=9_netlist.odb
+
+# ---------------------------------------------------------------------------
+# Inside a revision's tree
+
+ifdef REVISION
+
+.PHONY: revision revision-signoff revision-checks
+revision: $(BUILD)/final.gds
+
+# Netlist change
+# The patched RTL's synthesis is brought into the start database by register names; new flip-flops join existing
+# clock leaves and scan chains.
+$(BUILD)/9_netlist.odb: $(STAMPS)/netlist
+	@mkdir -p $(BUILD)/reports $(LOGS)
+	openroad -python flow/eco_netlist.py apply --database $(REVISION_FROM)/final.odb \
+		--base $(REVISION_FROM)/1_synth.v --patched $(BUILD)/1_synth.v \
+		--chains $(REVISION_FROM)/reports/scan_chains.txt --prefix $(subst pab_,,$(REVISION)) \
+		--output $@ --chains-out $(BUILD)/reports/scan_chains.txt --report $(BUILD)/reports/9_netlist.txt \
+		--work $(BUILD)/netlist 2>&1 | tee $(LOGS)/9_netlist.log
+	sed -n '/^Clock nets with changed sinks/,/^$$/p' $(BUILD)/reports/9_netlist.txt | sed '1,2d;/^$$/d' \
+		> $(BUILD)/reports/9_netlist_clock_nets.txt
+
+$(STAMPS)/netlist: $(BUILD)/1_synth.odb FORCE
+	@$(STAMP) $@ $(BUILD)/1_synth.v $(REVISION_FROM)/final.odb $(REVISION_FROM)/1_synth.v \
+		$(REVISION_FROM)/reports/scan_chains.txt flow/eco_netlist.py
+
+# The ECO stage routes the clock leaves that gained flip-flops again, and compares every other clock net with the
+# start's.
+export ECO_CLOCK_REROUTE := $(CURDIR)/$(BUILD)/reports/9_netlist_clock_nets.txt
+CLOCK_WIRES_FROM := $(REVISION_FROM)/final.odb
+
+# Own checks of the revision's final layout
+REVISION_CHECKS := check-clock-slew check-pass-skew check-vt four-state scan-flush
+
+revision-checks: $(BUILD)/final.odb
+	$(CHECK_FLOORPLAN) $(BUILD)/final.odb
+	$(MAKE) --no-print-directory -k $(REVISION_CHECKS)
+
+revision-signoff: revision
+	$(MAKE) --no-print-directory -k revision-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
+	status=0; \
+	signoff run signoff/$(REVISION).toml --out build/signoff/$(REVISION) -j $(NUM_CORES) $(if $(RECORD),--record) \
+		|| status=1; \
+	wait $$own || { echo "an own check failed, see $(LOGS)/own_checks.log"; status=1; }; \
+	grep -E 'PASS|FAIL|passed|failed|Error' $(LOGS)/own_checks.log; \
+	exit $$status
+
+endif
