@@ -116,7 +116,8 @@ flow stages.
        on the squared magnitudes (specification, "Peak qualification"), in
        revision ``pab_eco1``.
      - Model test ``test_worked_examples`` (a peak of 150 over 100 rejected
-       at 2x). ``+test=eco1_ratio``, planned, not yet run.
+       at 2x). ``+test=eco1_ratio`` passes on the ``pab_eco1`` RTL (bench
+       only; the revision has no layout yet).
    * - R-3
      - An asynchronously asserted reset drops ``pilot_ready`` inside the
        demux's setup window, so the demux can take a beat as both accepted
@@ -154,7 +155,8 @@ covered by the run named in the last column.
        (ER-2, ER-3).
      - Model tests ``test_worked_example`` and
        ``test_no_reference_after_reset_rejects`` (exist and pass).
-       ``+test=eco2_reference``, planned, not yet run.
+       ``+test=eco2_reference`` passes on the ``pab_eco2`` RTL (the case
+       reads +4.993 lags).
    * - E-2
      - The compare of ``pab_eco1`` as first written, three shifted copies of
        ``next`` added and compared with ``4*peak`` over 38 bits, maps to
@@ -165,8 +167,9 @@ covered by the run named in the last column.
      - The lanes rotate ``out_peak`` and ``out_next`` into one bit-serial
        compare per lane in ``pab_fit``, about 72 cells each, so the ECO comes
        to about 175 cells before repair (estimate).
-     - Model tests of the serial compare (exist and pass). Instance count of
-       the ECO's own run, planned, not yet run.
+     - Model tests of the serial compare (exist and pass). The netlist
+       change of ``flow/eco_netlist.py`` on run 012's routed database adds
+       271 cells, over the limit (run 015), so this row is open.
    * - E-3
      - The ECO's route destroyed every signal wire, clock nets included, and
        routed the whole block again, so a functional ECO would rewire the
@@ -198,7 +201,8 @@ were reviewed against the requirements and the specification alone, by
 working cases through them. The fixes are in the specification's section "ECO
 revisions". Model tests named below come with the model patches
 (``tests/test_model_eco1.py``, ``tests/test_model_eco2.py``) and pass.
-Testbench runs marked planned do not exist yet.
+The testbench runs named below pass on the revisions' RTL. Neither
+revision has a routed layout yet.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +224,8 @@ Testbench runs marked planned do not exist yet.
        cycles after its last bin (base 28) and the fit's 43 after its last
        record (base 8).
      - Gate probes with drain limits 65 and 43 in every ``PAB_RTL_PROBES``
-       run, and ``+test=latency`` at 1,170 cycles, planned, not yet run.
+       run, and ``+test=latency`` at 1,170 cycles, both passing on the
+       ``pab_eco1`` and ``pab_eco2`` RTL.
    * - ER-2
      - ``pab_eco2`` forces an unlocked reference into the first block after a
        reset when a drop chooses its start. Subcarrier 6 drops before block 0,
@@ -232,8 +237,8 @@ Testbench runs marked planned do not exist yet.
        doc/interface.rst, section "Results".
      - Model tests ``test_no_reference_after_reset_rejects`` and
        ``test_no_reference_in_one_polarization_only``.
-       ``+test=eco2_reference`` with a drop before block 0, planned, not yet
-       run.
+       ``+test=eco2_reference`` with a drop before block 0, passing on the
+       ``pab_eco2`` RTL.
    * - ER-3
      - The kept reference can be a record that peak qualification rejected.
        Subcarrier 5's X record at -27.0 is rejected and becomes the
@@ -247,8 +252,8 @@ Testbench runs marked planned do not exist yet.
        counting. The worked example is redone with a drop that moves the
        start.
      - Model tests ``test_rejected_record_never_becomes_the_reference`` and
-       ``test_worked_example``. ``+test=eco2_reference``, planned, not yet
-       run.
+       ``test_worked_example``. ``+test=eco2_reference``, passing on the
+       ``pab_eco2`` RTL.
    * - ER-4
      - The kept reference never refreshes while one subcarrier drops before
        every block.
@@ -266,8 +271,8 @@ Testbench runs marked planned do not exist yet.
        the tag of the block's first X record into its header register, as
        the base does, and never reads the scheduler's register. No cell.
      - Model test ``test_beat_reports_its_own_start``.
-       ``+test=eco2_priority`` with a drop during back-to-back blocks,
-       planned, not yet run.
+       ``+test=eco2_drop`` with drops during back-to-back blocks, passing
+       on the ``pab_eco2`` RTL.
    * - ER-6
      - "These registers gain no cell" was not shown.
      - Moderate
@@ -276,8 +281,10 @@ Testbench runs marked planned do not exist yet.
        ``out_next[0]`` to ``out_next[31]`` as enable flip-flops
        (``$_DFFE_PP_``, hold term in an ``AO21``), so the rotation only
        rewires the hold input.
-     - Instance count and equivalence of the ECO's own run, planned, not yet
-       run
+     - The netlist change on run 012's routed database moves the hold
+       input of all 128 registers by one connection each, with no new cell,
+       and its changed cones were proved equal to the patched synthesis
+       (run 015). The revision's sign-off is not yet run.
    * - ER-7
      - The serial compare was not fully specified. The rotating registers
        wrap at ``s`` = 32 to 37 and the delay line's contents before bit 0
@@ -292,8 +299,9 @@ Testbench runs marked planned do not exist yet.
        bits ``[20:5]`` are specified.
      - Model tests ``test_serial_compare_*``,
        ``test_wrapped_bits_need_the_masks`` and
-       ``test_log_fields_from_rotated_registers``. ``+test=eco1_ratio``,
-       planned, not yet run.
+       ``test_log_fields_from_rotated_registers``. ``+test=eco1_ratio``
+       (16 against 3 at 2x among its cases), passing on the ``pab_eco1``
+       RTL.
    * - ER-8
      - When the reject flags clear, and whether the compare is reset, were
        not stated.
@@ -305,7 +313,8 @@ Testbench runs marked planned do not exist yet.
        ``test_reset_forgets_the_held_fit`` and
        ``test_reject_without_reference_clears_with_the_next_block``. The
        four-state simulation of the ECO RTL (no unknown lane clock gate
-       enable after reset) and ``+test=eco1_hold``, planned, not yet run.
+       enable after reset) and ``+test=eco1_hold``, both passing on the
+       ``pab_eco1`` and ``pab_eco2`` RTL.
    * - ER-9
      - The start cycle of ``pab_eco2`` cannot be seen at the ports, so a
        drop near a block start cannot be checked there.
@@ -317,8 +326,9 @@ Testbench runs marked planned do not exist yet.
        probes.
      - Model tests ``test_drop_two_edges_before_the_start_counts`` and
        ``test_idle_engine_start_from_the_last_beat``.
-       ``+test=eco2_priority`` (drops at ``T + 1`` and ``T + 2``) and the
-       ``start_block`` probe, planned, not yet run.
+       ``+test=eco2_drop`` (drops at ``T + 1`` and ``T + 2``, and at
+       ``S - 2``, ``S - 1`` and ``S`` with the ``start_block`` probe),
+       passing on the ``pab_eco2`` RTL.
    * - ER-10
      - The lock registers' reset was stated two ways. The specification
        says they have none and doc/interface.rst gave ``LOCK`` a reset value

@@ -235,6 +235,15 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 0
      -
      -
+   * - 015
+     - ECO 1 and ECO 2 netlist change, not routed
+     -
+     -
+     -
+     -
+     -
+     - +271, +260
+     -
 
 Records
 -------
@@ -259,3 +268,5 @@ Records
   in the ECO's route step.
 * ``013_eco_route.rst``: why the ECO route stopped, and the route step that
   routes only the touched nets.
+* ``015_eco_netlist.rst``: the ECO revisions' netlist change on a routed
+  database, over the 250-instance limit.
