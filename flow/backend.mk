@@ -58,16 +58,17 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco
 	ECO_STEP=repair $(BACKEND) flow/eco.tcl 2>&1 | tee $(LOGS)/10_1_eco_repair.log
 	cp $(BUILD)/10_1_eco_repair.odb $(BUILD)/10_2_eco_unrouted.odb
 
-	# The route runs again after each release of the nets around a pin without access or a remaining violation, and
-	# the clock wiring must come out unchanged.
+	# The route, and the check of the whole layout after it, run again after each release of the nets around a pin
+	# without access, a remaining violation or a new marker, and the clock wiring must come out unchanged.
 	for attempt in 1 2 3 4 5 6 7 8; do \
-		ECO_STEP=route $(BACKEND) flow/eco.tcl > $(LOGS)/10_eco_$$attempt.log 2>&1 && break; \
+		ECO_STEP=route $(BACKEND) flow/eco.tcl > $(LOGS)/10_eco_$$attempt.log 2>&1 && \
+			ECO_STEP=check $(BACKEND) flow/eco.tcl >> $(LOGS)/10_eco_$$attempt.log 2>&1 && break; \
 		[ $$attempt -lt 8 ] || { tail -n 5 $(LOGS)/10_eco_$$attempt.log; exit 1; }; \
 		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOGS)/10_eco_$$attempt.log); \
 		if [ -n "$$pin" ]; then \
 			echo "route attempt $$attempt: no access to $$pin"; \
 			ECO_STEP=release ECO_PIN="$$pin" $(BACKEND) flow/eco.tcl > $(LOGS)/10_eco_release_$$attempt.log 2>&1 || exit 1; \
-		elif grep -q 'detailed route left [0-9]* violations' $(LOGS)/10_eco_$$attempt.log; then \
+		elif grep -q 'detailed route left [0-9]* violations\|check of the routed layout found' $(LOGS)/10_eco_$$attempt.log; then \
 			cp $(BUILD)/reports/10_eco_drc.rpt $(BUILD)/reports/10_eco_drc_$$attempt.rpt; \
 			echo "route attempt $$attempt: $$(grep -c '^[[:space:]]*bbox' $(BUILD)/reports/10_eco_drc_$$attempt.rpt) violations left"; \
 			ECO_STEP=release ECO_DRC=$(BUILD)/reports/10_eco_drc_$$attempt.rpt $(BACKEND) flow/eco.tcl \

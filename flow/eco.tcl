@@ -168,9 +168,28 @@ if {$step eq "route"} {
         foreach guide $guides { odb::dbGuide_create $net {*}$guide }
     }
 
-    # The router's own check of the whole layout, every net as routed, against the same check of the start. The
-    # check finds about 960 markers on a layout that the router finished clean, so only new markers count. They are
-    # added to the router's violations, and the nets under them are released as the router's are.
+    # ASAP7 has no antenna rules and the platform no diode cell, so the check only shows that it ran.
+    check_antennas -report_file $reports/10_eco_antennas.txt
+    set summary [open $reports/10_eco_violations.txt a]
+    puts $summary "held nets [expr {[llength $held] / 4}], routed nets $routed"
+    puts $summary "router violations $violations"
+    puts $summary "antenna violations [ant::antenna_violation_count]"
+    close $summary
+    write_db $build_dir/10_eco.odb
+    if {$violations > 0} {
+        error "detailed route left $violations violations"
+    }
+    exit
+}
+
+# Check
+# The router's own check of the whole routed layout, in a session of its own, against the same check of the start.
+# It finds about 960 markers on a layout that the router finished clean (run 014), so only markers that the start
+# lacks count. Held as special wiring, a via's metal once let new vias come 14 nm corner to corner from it, which the
+# router did not see.
+if {$step eq "check"} {
+    read_db $build_dir/10_eco.odb
+    set_routing_layers -signal M2-M7 -clock M4-M7
     drt::check_drc -output_file $reports/10_eco_check.rpt
     set known {}
     foreach marker [markers $reports/10_eco_check_start.rpt] { dict set known $marker 1 }
@@ -178,22 +197,14 @@ if {$step eq "route"} {
         if {[dict exists $known $marker]} continue
         set marker
     }]
-    set checked [llength $new_markers]
-    set report [open $reports/10_eco_drc.rpt a]
+    set report [open $reports/10_eco_drc.rpt w]
     foreach marker $new_markers { puts $report [join $marker \n] }
     close $report
-    set violations [expr {$violations + $checked}]
-
-    # ASAP7 has no antenna rules and the platform no diode cell, so the check only shows that it ran.
-    check_antennas -report_file $reports/10_eco_antennas.txt
     set summary [open $reports/10_eco_violations.txt a]
-    puts $summary "held nets [expr {[llength $held] / 4}], routed nets $routed"
-    puts $summary "router violations [expr {$violations - $checked}], in the check of the whole layout $checked"
-    puts $summary "antenna violations [ant::antenna_violation_count]"
+    puts $summary "new markers in the check of the whole layout [llength $new_markers]"
     close $summary
-    write_db $build_dir/10_eco.odb
-    if {$violations > 0} {
-        error "detailed route left $violations violations"
+    if {[llength $new_markers] > 0} {
+        error "the check of the routed layout found [llength $new_markers] new markers"
     }
     exit
 }
@@ -277,7 +288,7 @@ if {$step eq "release"} {
 }
 
 if {$step ne "repair"} {
-    error "ECO_STEP must be repair, route, release or report"
+    error "ECO_STEP must be repair, route, check, release or report"
 }
 load_stage $start
 set block [ord::get_db_block]
