@@ -143,3 +143,40 @@ checks failing on a damaged copy of the views.
 Both SDCs take their port budgets from the registers' mean clock arrival
 through ``at_mean_arrival``, which they source from the sign-off installation
 (``/opt/signoff/sdc.tcl``). A top that reads them needs that file as well.
+
+ECO revisions
+-------------
+
+Two functional revisions follow the base (specification, section ECO
+revisions). They keep the base's ports, pins, outline, clock tree and power
+grid, so the top sees the same abstract, feed points and clock latency, and
+only these change at the ports and registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Revision
+     - Where
+     - Change
+   * - ``pab_eco1``
+     - ``CTRL.ratio`` (bits 5:4)
+     - Selects the peak qualification ratio 2x, 2.5x, 3x or 4x, reset 0
+   * - ``pab_eco1``
+     - ``result_data[121:120]``
+     - Reject flags, bit 120 for X and bit 121 for Y. A rejected polarization's intercept and
+       slope repeat the previous beat, and so does the skew unless both are
+       accepted. The result comes 35 cycles later (1,170 cycles from the last
+       bin, engine idle).
+   * - ``pab_eco2``
+     - ``lock_status``
+     - A drop of a subcarrier's lock moves the next block's start to it, so
+       ``lock_status`` now feeds the scheduler as well as the ``LOCK``
+       register. The port keeps its 355 ps budget in ``func``.
+
+Neither revision has a routed layout or views yet. Their trees, testbench
+runs and netlist change are built by ``make eco-trees``, ``make bench-eco1``,
+``make bench-eco2`` and ``make eco1`` / ``make eco2``, and both netlist
+changes are still over the 250-instance limit (run 015). The timing of the
+path from the ``lock_status`` port register to the start register in
+``pab_eco2`` has not been measured, so its budget is not given here.
