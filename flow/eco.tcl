@@ -12,6 +12,14 @@ if {[info exists ::env(ECO_CLOCK_REROUTE)]} {
     set clock_reroute [split [string trim [exec cat $::env(ECO_CLOCK_REROUTE)]] \n]
 }
 
+# Whether any of the nets is a signal net that still has its wire
+proc has_wired_signal {block nets} {
+    foreach net $nets {
+        if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} { return 1 }
+    }
+    return 0
+}
+
 # Markers of the router's check, each as its lines
 proc markers {path} {
     set found {}
@@ -254,6 +262,11 @@ if {$step eq "release"} {
         if {$net ne "NULL"} { lappend candidates $net }
     }
     set margin [expr {[info exists ::env(ECO_PIN)] ? 2 * $units : 0}]
+    if {![info exists ::env(ECO_PIN)] && ![has_wired_signal $block $candidates]} {
+        # A short against a held clock wire names only that clock net and a net being routed, which has no wire to
+        # release. The neighbours within 2 um give the router room then (run 016).
+        set margin [expr {2 * $units}]
+    }
     foreach neighbour [$block getInsts] {
         set other [$neighbour getBBox]
         set near 0

@@ -16,10 +16,10 @@ eco2: eco1
 		REVISION_FROM=$(CURDIR)/build/pab_eco1/tree/$(BUILD) ECO_START=9_netlist.odb
 
 bench-eco1: eco-trees
-	$(REVISION_MAKE) build/pab_eco1/tree bench
+	$(REVISION_MAKE) build/pab_eco1/tree test-model bench
 
 bench-eco2: eco-trees
-	$(REVISION_MAKE) build/pab_eco2/tree bench
+	$(REVISION_MAKE) build/pab_eco2/tree test-model bench
 
 # Sign-off of a revision, with its own checks beside it, inside its tree
 signoff-eco1: eco1
