@@ -34,10 +34,10 @@ Try   Route step                                       Outcome
                                                        in ``dbITerm::setAccessPoint`` at the final
                                                        write
 3     5 nets of ``9_route.odb`` unrouted, as 2         the same fault, in two minutes
-4     as 3 with ``-no_pin_access``                      no fault; but on the ECO's 391 nets, after
+4     as 3 with ``-no_pin_access``                     no fault; but on the ECO's 391 nets, after
                                                        ``pin_access``, 1,058 violations at 30% of
                                                        the first pass and 28 GB, stopped
-5     as 3, stored access points cleared first          no fault, 0 violations
+5     as 3, stored access points cleared first         no fault, 0 violations
 6     as 2, access points cleared                      23 violations left, database written
 7     6's leftovers released (26 nets), routed again   603, 43, 12, 1, 1, 0 violations; 7 min 20 s
                                                        of routing at 4 threads, 12.3 GB

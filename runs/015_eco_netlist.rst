@@ -25,19 +25,19 @@ gate and are spliced into the shortest chain within 20 um.
 Results
 -------
 
-==========================  =============  ===========================
-Figure                      ``pab_eco1``   ``pab_eco2`` (on eco1's)
-==========================  =============  ===========================
-Changed endpoints           350            77
-Cells added                 271            260
-Flip-flops added            43             39
-Cells removed               31             18
-Pins rewired                447            40
-Nets to route               341            170
-Clock leaves with new sinks 9              10
-Largest displacement        6.1 um         7.3 um
-Run time                    95 s           55 s
-==========================  =============  ===========================
+============================  =============  ===========================
+Figure                        ``pab_eco1``   ``pab_eco2`` (on eco1's)
+============================  =============  ===========================
+Changed endpoints             350            77
+Cells added                   271            260
+Flip-flops added              43             39
+Cells removed                 31             18
+Pins rewired                  447            40
+Nets to route                 341            170
+Clock leaves with new sinks   9              10
+Largest displacement          6.1 um         7.3 um
+Run time                      95 s           55 s
+============================  =============  ===========================
 
 The 128 lane registers whose hold input the rotation moves were each mended
 by one connection, with no new cell. The new modules account for 191 cells

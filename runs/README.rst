@@ -235,6 +235,24 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 0
      -
      -
+   * - 014
+     - sign-off from an empty folder
+     - +45.4
+     - 0
+     - +5.1
+     - 0
+     - 101 (routing), 22 (deck)
+     - 85,163
+     - 11,926
+   * - 016
+     - ECO route loop, not converged
+     - +44.9
+     - 0
+     - +5.1 (estimate)
+     -
+     -
+     -
+     -
    * - 015
      - ECO 1 and ECO 2 netlist change, not routed
      -
@@ -268,5 +286,9 @@ Records
   in the ECO's route step.
 * ``013_eco_route.rst``: why the ECO route stopped, and the route step that
   routes only the touched nets.
+* ``014_clean_signoff.rst``: the frozen RTL from an empty build folder to
+  sign-off, SIGNOFF FAIL, with the cause of each miss.
 * ``015_eco_netlist.rst``: the ECO revisions' netlist change on a routed
   database, over the 250-instance limit.
+* ``016_closure.rst``: the flow again from the clock tree with run 014's
+  fixes; its ECO route loop did not converge.

@@ -18,44 +18,44 @@ routing is drawn.
 
 ## Targets and results
 
-The RTL is frozen at commit 8dd87da (specification, section RTL freeze). All
-figures below come from that RTL, laid out by runs 006 and 007 with the flow
-of commit f12f598 and signed off by run 008, unless a row names run 012.
-Run 012 is the closure run with the flow of commit 1b4a026, which stopped in
-the ECO's route step and was not signed off. Timing is at the slow corner (SS, 0.63 V, 100 C) in the `func`
-mode with the specification's 5% derates, 10% on the SRAM macros, 27 ps
-setup and 8 ps hold uncertainty, unless a row says otherwise. Figures that
-rest on the SRAMs' typical-only view are estimates.
+The RTL is frozen at commit 8dd87da (specification, section RTL freeze). The
+figures below come from run 014, which built that RTL from an empty build
+folder and ran the full sign-off (flow of commits f94fad6 and ba15b43,
+`runs/014_clean_signoff.rst`), unless a row names another run. Timing is at
+the slow corner (SS, 0.63 V, 100 C) in the `func` mode with the
+specification's 5% derates, 10% on the SRAM macros, 27 ps setup and 8 ps
+hold uncertainty, unless a row says otherwise. Figures that rest on the
+SRAMs' typical-only view are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 888.8 ps | setup +47.3 ps, every mode and corner met | run 008 |
-| Hold, both modes, every corner | >= 0 | +4.5 ps (FF), +10.5 ps (TT), +20.8 ps (SS) | run 008 |
-| Block interval, back-to-back | at most 1,024 cycles | 1,024 | run 008 (bench) |
-| Result latency, engine idle | at most 1,200 cycles | 1,135 | run 008 (bench) |
-| Instances | about 50,000, ceiling 100,000 | 78,874 at synthesis; routed 84,131 logic instances, 73,438 without buffers and ties | runs 006, 007, 008 |
-| SLVT share | at most 28% | 11.3% of logic instances | `make check-vt`, run 007 |
-| Starting utilization | 46% | 45.9% at synthesis, 50.0% routed (cells, taps, macros) | runs 006, 007 |
-| Router violations | 0 | 0 | run 007 |
-| Clock-pin slew at typical | at most 60 ps (tree target) | 78.0 ps at four leaf buffer inputs (missed), 41.3 ps at the registers; run 012's routed database 79.8 ps, 15 pins over | `make check-clock-slew`, runs 007 and 012 |
-| Pass-through and port registers | within 44.4 ps of the mean | -30.6 to +21.8 ps at SS | `make check-pass-skew`, run 007 |
-| Coverage | 90% of lines and branches | 99.5% and 98.5% | run 008 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | run 008 |
-| Static IR drop | 3% per rail | VDD 1.24%, VSS 1.43% | run 008 |
-| Slew | 320 ps | 28 scan enable pins over at FF, worst 343.5 ps (missed); with the scan-enable tree, no scan enable pin over on run 012's routed database (flow's extraction, not sign-off) | runs 008, 012 |
-| DRC, LVS | clean | both pass (DRC deck on 87 of 435 windows) | run 008 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, misses in `signoff/pending` | run 008 |
+| Core clock | 888.8 ps | setup +45.4 ps, every mode and corner met | run 014 |
+| Hold, both modes, every corner | >= 0 | +5.1 ps (FF), +10.5 ps (TT), +20.7 ps (SS) | run 014 |
+| Block interval, back-to-back | at most 1,024 cycles | 1,024 | run 014 (bench) |
+| Result latency, engine idle | at most 1,200 cycles | 1,135 | run 014 (bench) |
+| Instances | about 50,000, ceiling 100,000 | 78,847 at synthesis; 85,163 placed, 73,438 logic cells without buffers and ties | run 014 |
+| SLVT share | at most 28% | 11.2% of logic instances | `make check-vt`, run 014 |
+| Starting utilization | 46% | 45.9% at synthesis, 50.2% routed (cells, taps, macros) | runs 006, 014 |
+| Router violations | 0 | 101 markers of the sign-off's routing check after the ECO route (missed; cause and fix in run 014) | run 014 |
+| Clock-pin slew at typical | at most 60 ps (tree target) | 67.5 ps at one register on a branch net (missed, fixed in the tree step); 79.8 ps at 15 leaf buffer inputs (own check, missed) | run 014 |
+| Pass-through and port registers | within 44.4 ps of the mean | passed at SS, TT and FF | `make check-pass-skew`, run 014 |
+| Coverage | 90% of lines and branches | 99.5% and 98.5% | run 014 |
+| Mutants | 26 of 30, 14 of 20 | 90% of each draw | run 014 |
+| Static IR drop | 3% per rail | 1.43% (10.0 mV) | run 014 |
+| Slew | 320 ps | no pin over, scan-enable pins included | run 014 |
+| DRC, LVS | clean | LVS passes; DRC 22 markers in 87 of 435 windows, from the ECO route (missed) | run 014 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on routing, drc, clocks and a stale pending row | run 014 |
 
 ## What is closed and what is open
 
-The block is not signed off. The last sign-off, run 008
-(`runs/008_signoff.rst`, `runs/signoff.csv`), ended SIGNOFF OPEN on the
-slew of one scan-enable net, and our clock-slew check failed at four leaf
-buffer inputs. Both are rows of `signoff/pending`. The fixes for the first,
-and a new ECO stage, are built and went through detailed route in run 012,
-whose ECO route step did not finish (`runs/012_closure.rst`). The frozen
-outline is now a goal of the locked limits, and `signoff run --only lock`
-passes.
+The block is not signed off. Run 014 built the frozen RTL from an empty
+build folder to sign-off in 130 minutes and ended SIGNOFF FAIL. Its causes
+are found and fixed in the flow: a register that the tree builder left on a
+branch net (67.5 ps of clock slew), new vias of the ECO route 14 nm from
+the metal of held vias, which the router did not see, and a pending row
+that the scan-enable tree had made stale. Run 016 repeats the flow from the
+clock tree with those fixes; when this revision was written it was in the
+ECO's route loop (`runs/016_closure.rst`), and it has not been signed off.
 
 Closed:
 
@@ -71,21 +71,22 @@ Closed:
 * The flow from synthesis to GDS. `scan_en` reaches the scan flip-flops and
   clock gates through a buffer tree built at stitching, which replaced a
   75-pin net routed as a 2.6 kOhm chain (run 009).
-* The ECO stage's repair on the routed database (`flow/eco.tcl`): slew and
-  the hold of both modes, with the clock nets and their drivers left
-  untouched. Its route step (only the touched nets, every clock net held as
-  special wiring) has not yet finished a run (see Open). The comparison of
-  every clock net's wiring after the ECO (`scripts/compare_clock_wires.py`)
-  failed, as it should, on run 007's fully rerouted database and on a copy
-  with one clock wire removed.
+* The ECO stage on the routed database (`flow/eco.tcl`): repair of slew and
+  of both modes' hold with the clock tree untouched, then a route of only
+  the touched nets while every other net's wiring is held (runs 013, 014),
+  the router's own check of the whole layout against the start's, and a
+  comparison of every clock net's wiring (`scripts/compare_clock_wires.py`),
+  which came out unchanged in run 014. Both checks were seen to fail: the
+  layout check on run 014's ECO result (115 new markers), the wiring
+  comparison on a copy with one clock wire removed.
 * Hand-off views (`make views`): abstract LEF, Liberty at SS, TT and FF,
   netlists, SPEF, DEF, GDS and SDC, each model and the LEF read back.
 * Own scripts, each seen to fail on a bad input: floorplan and pin order
   (`make check-floorplan`), clock slew, pass-through and port register skew,
   SLVT share and utilization, the ECO's clock wiring comparison, four-state
   simulation (`scripts/four_state_sim.sh`) and scan flush of all ten chains
-  (`scripts/scan_flush.sh`). Besides clock slew they passed on run 008's
-  final layout; run 012 has no final layout.
+  (`scripts/scan_flush.sh`). Besides clock slew they passed on run 014's
+  final layout.
 * CI (`make ci`) runs the bench and the function checks beside the flow
   through placement. It passed from a clean clone with an empty HOME in
   20.5 minutes at commit 4f4816c, on 4 threads for the flow and 3 for the
@@ -95,28 +96,24 @@ Closed:
 
 Open:
 
-* Sign-off of the closure layout. Run 012's ECO route step stopped twice
-  with DRT-1231, each time on an untouched scan pin in a dense register row
-  (`u_store/column_wdata[13]/SE`, then `u_pass_through/pass_out[374]/SI`),
-  about 17 minutes into each attempt. The release step takes out every
-  signal wire within 2 um of the named pin, and the route runs again. How
-  many attempts this needs was not found out, nor whether the clock nets'
-  special wiring takes away those pins' access points.
-* Slew (run 008): 28 scan enable pins of lane 1's peak registers exceed
-  320 ps at FF (343.5 ps). The cause is a 75-pin net routed as a chain on M2
-  and M3, 2.57 kOhm from its driver to the farthest pin, worst at FF
-  because the pin capacitance rises 14% from SS to FF (run 009).
-  `flow/scan.tcl` now builds a scan-enable tree of at most 24 pins a leaf.
-  On run 012's routed database no scan enable pin is over the limit with
-  the flow's extraction. The sign-off has not measured it.
+* Sign-off of the base. Run 014 ended SIGNOFF FAIL (see above). Run 016
+  has the fixes but was still in the ECO's route loop: its second attempt
+  left one short against a held clock leaf that named no wire to release,
+  and the release step now falls back to the nets within 2 um (commit
+  acf1256). The later attempts were run by hand with that commit's steps.
+* The scan-enable slew of run 008 is closed: run 014's sign-off found no
+  pin over the limit, and its pending row is gone.
 * Clock slew (own check, pending row): leaf buffer inputs over the tree's
   60 ps target at TT, 4 pins up to 78.0 ps in run 008 and 15 pins up to
-  79.8 ps on run 012's routed database. Three fixes failed: double-width
+  79.8 ps in run 014. Three fixes failed: double-width
   trunks, which ASAP7's width tables do not allow (run 010); splitting wide
   tree nets once, which moved the miss to the net above (run 011); and
   splitting to a fixed point, which unbalanced the tree and took 9,845 hold
   buffers (run 011). The driver of the worst net is already a BUFx24, so the
   far wire sets the slew.
+* The frozen testbench can release a reset exactly on a clock edge, where
+  the testbench and the design disagree on the first edge that sees it. No
+  base run hit it; the ECO testbench moves such changes by 1 ps.
 * Four mutants of the sign-off's draw survive: the fit's gate enable
   (`rtl/pab_fit.sv:138`, two mutants), lane 1's gate enable
   (`rtl/pab_lane.sv:73`) and the store's `lane_valid` reset
@@ -133,6 +130,28 @@ Open:
 * The Liberty models carry no on-chip variation, since `write_timing_model`
   sets the SDC's derates aside (doc/integration.rst).
 
+## ECO revisions
+
+Both functional ECOs of the requirements are specified (specification,
+section ECO revisions), with the review of that section and its 13 findings
+in `doc/design_review.rst`. Each is a set of patches in `eco/`: the
+reference model with its tests, the RTL, the testbench with its new runs,
+and `design.json`. `make eco-trees` builds each revision's tree under
+`build/pab_eco1/tree` and `build/pab_eco2/tree`, ECO 2 on top of ECO 1.
+
+| Revision | Model tests | Bench runs | Netlist change on a routed database | Layout |
+|---|---|---|---|---|
+| `pab_eco1`, peak qualification | 54 pass | 15 of 15 pass, latency 1,170 cycles | 271 cells added (43 flip-flops), 128 hold inputs moved by one connection each, changed cones proved equal to the patched synthesis | not built |
+| `pab_eco2`, scheduler priority | 73 pass | 18 of 18 pass, E-1 case +4.993 lags | 260 cells added (39 flip-flops) on ECO 1's result, proved equal | not built |
+
+Model tests and bench runs are `make bench-eco1` and `make bench-eco2` at
+commit 8e94e97; the netlist change is run 015 on run 012's routed database.
+Both ECOs are over the limit of 250 added or moved instances before any
+repair buffer, so neither was repaired, routed or signed off, and release
+1.0 is not declared. `make eco1`, `make eco2`, `make signoff-eco1` and
+`make signoff-eco2` (`flow/revisions.mk`) are written but have not run to
+the end.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -147,6 +166,7 @@ Open:
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages |
 | `scripts/` | Own checks and flow utilities |
 | `signoff/` | Sign-off configuration, locked limits, open items |
+| `eco/` | Patches of the two ECO revisions (model, RTL, testbench, design.json) |
 | `runs/` | Run table and run records |
 
 ## Tools
@@ -166,12 +186,14 @@ folder.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | Flow stages; each is redone only when the content of its inputs changes |
 | `make views` | Hand-off views into `build/pab/views`, with `MANIFEST.txt` |
 | `make picture` | The floorplan picture above, from `build/pab/final.odb` |
+| `make eco-trees`, `make bench-eco1`, `make bench-eco2` | Each ECO revision's tree, and its model tests and bench runs |
+| `make eco1`, `make eco2`, `make signoff-eco1`, `make signoff-eco2` | A revision's netlist change, ECO stage, fill and GDS in its tree, and its sign-off with the own checks (not yet run to the end) |
 | `make bench` | All testbench runs with Verilator, and the one-lane run of `pilot_load` |
 | `make check-floorplan`, `make check-clock-slew`, `make check-pass-skew`, `make check-vt`, `make four-state`, `make scan-flush` | Own checks of what the sign-off command does not measure |
 | `make test-check-floorplan`, `make test-backend-checks`, `make test-views-checks` | The own checks' self-tests on damaged copies |
 
-Stage times on 8 threads (runs 006, 007 and 012, stage logs): synthesis 2
-minutes, floorplan and grid 1, scan and placement 12, clock tree 10, global
-route 13, detailed route 36 to 41, ECO about 57 with run 007's full reroute,
-fill and GDS 3. Each attempt of the new ECO route takes about 17 minutes
-(run 012). The full sign-off run takes about 22 minutes on 8 threads.
+Stage times on 8 threads (run 014, `logs/stage_times.csv`): synthesis 2
+minutes, floorplan and grid 1, scan and placement 11, clock tree 8, global
+route 13, detailed route 40, ECO 28 with two route attempts, fill and GDS 2,
+then about 25 for the sign-off command beside the views and own checks; 130
+minutes in all from an empty build folder.
