@@ -5,8 +5,8 @@ Run 016: the flow again from the clock tree, with run 014's fixes
 and later 5dfe427, so that the stages up to placement stayed as run 014
 built them. A first start at 22:21 was killed by the kernel's memory limit
 in detailed route, while a 4-thread check of ours ran beside it, and the
-run started again at 22:55. This record was written while its ECO was
-still routing; it has no sign-off.
+run started again at 22:55. We stopped it after the ECO's fifth route
+attempt, so it has no final layout and no sign-off.
 
 Stages
 ------
@@ -36,8 +36,9 @@ Attempt    Nets routed   Left                    Released
                          157 new markers in the
                          check
 4          934           2 router violations     8 nets
-5          942           running (1,381 after
-                         its first pass)
+5          942           0 router violations,    stopped here
+                         229 new markers (206
+                         corner spacing)
 =========  ============  ======================  ==========================
 
 The second attempt's only violation was a short between the held clock
@@ -54,7 +55,8 @@ Holding each via's metal as rectangles did not keep the router clear of
 everything that its own check flags: attempt 3 finished with no router
 violation and the check of the whole layout still found 157 new markers.
 Releasing the nets under each marker then widened the route to 934 nets,
-and the loop is not converging. The held wiring is special to the router,
+and the fifth attempt, again with no router violation, left 229 new
+markers, 206 of them corner spacing. The loop does not converge. The held wiring is special to the router,
 and its rules against special wiring are not all those of its check. The
 next step is to route with nothing held and compare the clock nets after,
 or to hold only the clock nets and release signal nets more widely at the

@@ -54,8 +54,8 @@ are found and fixed in the flow: a register that the tree builder left on a
 branch net (67.5 ps of clock slew), new vias of the ECO route 14 nm from
 the metal of held vias, which the router did not see, and a pending row
 that the scan-enable tree had made stale. Run 016 repeats the flow from the
-clock tree with those fixes; when this revision was written it was in the
-ECO's route loop (`runs/016_closure.rst`), and it has not been signed off.
+clock tree with those fixes, and its ECO route loop did not converge
+(`runs/016_closure.rst`), so it has no sign-off.
 
 Closed:
 
@@ -96,11 +96,14 @@ Closed:
 
 Open:
 
-* Sign-off of the base. Run 014 ended SIGNOFF FAIL (see above). Run 016
-  has the fixes but was still in the ECO's route loop: its second attempt
-  left one short against a held clock leaf that named no wire to release,
-  and the release step now falls back to the nets within 2 um (commit
-  acf1256). The later attempts were run by hand with that commit's steps.
+* Sign-off of the base. Run 014 ended SIGNOFF FAIL (see above), and its
+  misses are rows of `signoff/pending`. Run 016 has the fixes, but its ECO
+  route loop did not converge: attempts 3 and 5 ended with no router
+  violation and still 157 and 229 new markers in the router's own check of
+  the whole layout, mostly corner spacing against held wiring. Against
+  special wiring the router does not apply every rule that its check
+  applies, so the route with held wiring has to be replaced, for example by
+  a route with nothing held and a comparison of the clock nets after it.
 * The scan-enable slew of run 008 is closed: run 014's sign-off found no
   pin over the limit, and its pending row is gone.
 * Clock slew (own check, pending row): leaf buffer inputs over the tree's
