@@ -49,13 +49,15 @@ SRAMs' typical-only view are estimates.
 ## What is closed and what is open
 
 The block is not signed off. Run 014 built the frozen RTL from an empty
-build folder to sign-off in 130 minutes and ended SIGNOFF FAIL. Its causes
-are found and fixed in the flow: a register that the tree builder left on a
-branch net (67.5 ps of clock slew), new vias of the ECO route 14 nm from
-the metal of held vias, which the router did not see, and a pending row
-that the scan-enable tree had made stale. Run 016 repeats the flow from the
-clock tree with those fixes, and its ECO route loop did not converge
-(`runs/016_closure.rst`), so it has no sign-off.
+build folder to sign-off in 130 minutes and ended SIGNOFF FAIL. We found
+three causes. A register was left by the tree builder on a branch net
+(67.5 ps of clock slew), and the tree step now moves such registers to a
+leaf. The ECO route put new vias 14 nm from the metal of held vias, which
+the router did not see. The third was a pending row that the scan-enable
+tree had made stale, and it is removed. Run 016 repeats the flow from the
+clock tree with these changes. Its ECO route loop did not converge
+(`runs/016_closure.rst`), so the fix of the second cause has not held and
+run 016 has no sign-off.
 
 Closed:
 
