@@ -175,14 +175,16 @@ covered by the run named in the last column.
        routed the whole block again, so a functional ECO would rewire the
        clock tree.
      - Serious
-     - The ECO routes only the nets whose pins or cells it changed, plus any
-       net that the router names in DRT-1231, never a clock net. Clock nets
-       stand as special wiring while the router runs. The stage compares
-       every clock net's wiring with the routed database's and fails where
-       one changed.
-     - ``make eco`` (``reports/10_eco_clock_wires.txt``), and
-       ``make test-backend-checks`` on a copy with one clock wire removed.
-       Not yet covered: run 012's ECO route did not finish.
+     - The ECO routes only the nets whose pins or cells it changed, while
+       every other net's wiring stands as special wiring, and releases the
+       nets under leftover violations, never a clock net. The stage
+       compares every clock net's wiring with the routed database's and
+       fails where one changed.
+     - Run 014: every clock net wired as before, and ``make
+       test-backend-checks`` failed a copy with one clock wire removed. Not
+       closed: the router does not apply every rule against special wiring,
+       so run 014's sign-off found 101 routing markers next to held wires,
+       and run 016's route loop did not converge.
    * - E-4
      - The scan-enable slew miss (343.5 ps at FF, worse than at SS) was not
        explained.
@@ -190,8 +192,8 @@ covered by the run named in the last column.
      - Cause found in the sign-off session's files (run 009): a 75-pin net
        routed as a 2.6 kOhm chain on M2 and M3. ``scan_en`` now has a
        designed buffer tree built at stitching.
-     - Sign-off electrical check at every corner and mode. Not yet run on a
-       layout with the tree (run 012 stopped in the ECO).
+     - Sign-off electrical check at every corner and mode: no pin over the
+       limit in run 014.
 
 Review of the ECO revisions
 ---------------------------
