@@ -56,6 +56,18 @@ def register_key(name):
     return REGISTER_SUFFIX.sub("", name)
 
 
+# Leaf name of a cell output: a register, a clock gate, a macro or a constant cell; None for logic
+def cell_leaf(netlist, source):
+    cell = netlist.cells[source[1]]
+    if cell.family in FLOPS:
+        return f"R:{register_key(cell.name)}:{source[2]}"
+    if cell.family == "ICG":
+        return "G:" + cell.name
+    if is_macro(cell.type) or not cell.inputs():
+        return f"M:{cell.name}:{source[2]}"
+    return None
+
+
 def escaped(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
@@ -278,14 +290,7 @@ class Evaluation:
             return "P:" + source[1]
         if kind == "X":
             return "X"
-        cell = self.netlist.cells[source[1]]
-        if cell.family in FLOPS:
-            return "R:" + register_key(cell.name) + ":" + source[2]
-        if cell.family == "ICG":
-            return "G:" + cell.name
-        if is_macro(cell.type) or not cell.inputs():
-            return f"M:{cell.name}:{source[2]}"
-        return None
+        return cell_leaf(self.netlist, source)
 
     def __call__(self, bit):
         source = self.netlist.source(bit)
@@ -484,14 +489,7 @@ class ConeWriter:
     def leaf(self, source):
         if source[0] == "P":
             return "P:" + source[1]
-        cell = self.netlist.cells[source[1]]
-        if cell.family in FLOPS:
-            return f"R:{register_key(cell.name)}:{source[2]}"
-        if cell.family == "ICG":
-            return "G:" + cell.name
-        if is_macro(cell.type) or not cell.inputs():
-            return f"M:{cell.name}:{source[2]}"
-        return None
+        return cell_leaf(self.netlist, source)
 
     def wire(self, bit):
         source = self.netlist.source(bit)
