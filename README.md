@@ -73,14 +73,12 @@ Closed:
 * The flow from synthesis to GDS. `scan_en` reaches the scan flip-flops and
   clock gates through a buffer tree built at stitching, which replaced a
   75-pin net routed as a 2.6 kOhm chain (run 009).
-* The ECO stage on the routed database (`flow/eco.tcl`): repair of slew and
-  of both modes' hold with the clock tree untouched, then a route of only
-  the touched nets while every other net's wiring is held (runs 013, 014),
-  the router's own check of the whole layout against the start's, and a
-  comparison of every clock net's wiring (`scripts/compare_clock_wires.py`),
-  which came out unchanged in run 014. Both checks were seen to fail: the
-  layout check on run 014's ECO result (115 new markers), the wiring
-  comparison on a copy with one clock wire removed.
+* The ECO stage's repair on the routed database (`flow/eco.tcl`): slew and
+  both modes' hold, with the clock tree untouched. Its checks were seen to
+  fail: the router's own check of the whole layout against the start's, on
+  run 014's ECO result (115 new markers), and the comparison of every clock
+  net's wiring (`scripts/compare_clock_wires.py`), on a copy with one clock
+  wire removed. Its route of only the touched nets is open (see Open).
 * Hand-off views (`make views`): abstract LEF, Liberty at SS, TT and FF,
   netlists, SPEF, DEF, GDS and SDC, each model and the LEF read back.
 * Own scripts, each seen to fail on a bad input: floorplan and pin order
@@ -90,11 +88,7 @@ Closed:
   (`scripts/scan_flush.sh`). Besides clock slew they passed on run 014's
   final layout.
 * CI (`make ci`) runs the bench and the function checks beside the flow
-  through placement. It passed from a clean clone with an empty HOME in
-  20.5 minutes at commit 4f4816c, on 4 threads for the flow and 3 for the
-  function checks while the machine also ran a detailed route. It took
-  25.5 minutes on 8 threads before, run in sequence. Its time on an idle
-  machine at 8 threads was not measured again.
+  through placement. The landing of commit f94fad6 passed it in 21 minutes.
 
 Open:
 
