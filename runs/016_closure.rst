@@ -62,4 +62,12 @@ next step is to route with nothing held and compare the clock nets after,
 or to hold only the clock nets and release signal nets more widely at the
 first attempt; neither was tried in full here. A trial with nothing held
 on run 014's repair had 2,035 violations after its first pass, 8 minutes
-in, and was stopped.
+in, and was stopped. A second one on run 016's repair (452 nets, access
+points cleared, 8 threads) went on::
+
+    [INFO DRT-0199]   Number of violations = 2356.
+    [INFO DRT-0199]   Number of violations = 181.
+    [ERROR DRT-1231] Pin u_engine/g_lane\[0\].u_lane/u_second_twiddle/_8780_/A does not have access point
+
+so the router's third pass stops on an untouched pin with nothing held too,
+25 minutes in, as it did in run 012 with the clock nets held.
