@@ -113,6 +113,11 @@ the size and SHA-256 of every file.
      - Constraints of the functional and the scan shift mode (the shift mode
        sources the third file for the early side of its scan and reset ports)
      - Copies of ``constraints/``
+   * - ``pab_pins_north.txt``, ``pab_pins_east.txt``,
+       ``pab_pins_south.txt``, ``pab_pins_west.txt``
+     - Pin order of each edge, one row for each signal pin
+     - ``scripts/pin_order.py write`` from the final database, then checked
+       by ``scripts/pin_order.py check``
 
 The timing models include the block's own clock tree. The clock pin carries
 the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``
@@ -133,12 +138,63 @@ at SS, and the top would count its own drivers on top of that. Note also that ``
 aside, so the models carry no on-chip variation. The top must derate the
 ``pab`` instance as it derates its own cells.
 
+Each pin-order file lists the signal pins of one edge in the order in which
+they lie along it. The west and east files count from the south end of their
+edge, and the north and south files from the west end, so order 1 is the pin
+nearest the south-west corner on the west and south edges, the south-east
+corner on the east edge and the north-west corner on the north edge. The
+first line of a file names its edge, the edge's fixed coordinate and the
+start corner, and the second line names the columns. VDD and VSS are in no
+pin-order file, because they are M7 straps over the whole block and the
+abstract gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Column
+     - Contents
+   * - 1
+     - Order along the edge, 1 for the pin nearest the start corner
+   * - 2
+     - Port name (``pass_out[0]``)
+   * - 3
+     - Layer of the pin shape, M4 or M6 on the west and east edges and M5 on
+       the north and south edges
+   * - 4
+     - Centre of the pin along the edge in um, y on the west and east edges
+       and x on the north and south edges
+   * - 5
+     - Fixed coordinate of the edge in um, x on the west and east edges and y
+       on the north and south edges
+
+The east edge carries the east neighbour's pin order, which is the west
+order with bit 0 at the south end. Counted from the south-east corner, the
+east file therefore runs from ``pass_out[0]`` to ``pass_out[511]``, each bit
+level with its ``pass_in`` bit on the west edge. In run 014's layout it
+begins::
+
+   # pab pins on the east edge (x = 285.120 um), order 1 nearest the south-east corner, written by scripts/pin_order.py from build/pab/final.odb
+   # order pin layer y_um x_um
+   1 pass_out[0] M6 66.832 285.120
+   2 pass_out[1] M4 66.924 285.120
+   3 pass_out[2] M6 66.960 285.120
+
 ``make views`` fails if a model does not parse when read back, if it lacks
 setup and hold on ``pilot_valid`` or ``pass_in[0]`` against ``core_clk`` or
 the clock-to-output arc of ``pass_out[0]``, or if it has any arc from
 ``pass_in[0]`` to ``pass_out[0]``. It also fails if the abstract's VDD or VSS
-pin is missing or leaves M7. ``make test-views-checks`` shows each of these
-checks failing on a damaged copy of the views.
+pin is missing or leaves M7. The pin-order check fails if a signal port of
+the database is in no file or in two, if a file names a pin that is not a
+port, if a file's orders do not run from 1 along the edge, if the east file
+differs from ``pass_out[0]`` to ``pass_out[511]`` in that sequence, or if a
+``pass_out`` pin is not at the height and on the layer of its ``pass_in``
+pin. The check builds the east order from the bit numbers and reads only the
+port names from the database. ``make test-views-checks`` shows the model,
+abstract and SDC filter checks failing on damaged copies of the views. Its
+pin-order part, ``make test-pin-order``, shows the east order failing on a
+copy with the east pins at orders 101 and 102 traded, and the port check
+failing on a copy without the last east pin.
 
 Both SDCs take their port budgets from the registers' mean clock arrival
 through ``at_mean_arrival``, which they source from the sign-off installation

@@ -4,9 +4,11 @@ VIEWS := $(BUILD)/views
 VIEWS_WORK := $(BUILD)/views_work
 VIEW_CORNERS := slow typical fast
 VIEWS_SESSION := PLATFORM_DIR=$(PLATFORM_DIR) openroad -exit -no_init -threads 2
+PIN_EDGES := north east south west
+PIN_FILES := $(foreach edge,$(PIN_EDGES),pab_pins_$(edge).txt)
 VIEW_FILES := $(VIEWS)/pab.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/pab_$(corner).lib) \
 	$(VIEWS)/pab.v $(VIEWS)/pab.pg.v $(VIEWS)/pab.spef $(VIEWS)/pab.def $(VIEWS)/pab.gds \
-	$(VIEWS)/pab_func.sdc $(VIEWS)/pab_shift.sdc $(VIEWS)/pab_shift_ports.sdc
+	$(VIEWS)/pab_func.sdc $(VIEWS)/pab_shift.sdc $(VIEWS)/pab_shift_ports.sdc $(addprefix $(VIEWS)/,$(PIN_FILES))
 
 .PHONY: views
 views: $(VIEWS)/MANIFEST.txt
@@ -44,6 +46,19 @@ $(VIEWS)/pab.lef $(VIEWS)/pab.v $(VIEWS)/pab.pg.v &: $(STAMPS)/views
 	VIEWS_STEP=check_abstract ABSTRACT=$(VIEWS)/pab.lef $(VIEWS_SESSION) flow/views.tcl 2>&1 \
 		| tee $(LOGS)/views_check_abstract.log
 
+# Pin order of each edge
+PIN_ORDER := openroad -python -threads 2 scripts/pin_order.py
+PIN_WORK := $(VIEWS_WORK)/pins
+
+$(STAMPS)/pin_order: $(BUILD)/final.odb FORCE
+	@$(STAMP) $@ $(BUILD)/final.odb scripts/pin_order.py
+
+$(addprefix $(VIEWS)/,$(PIN_FILES)) &: $(STAMPS)/pin_order
+	@mkdir -p $(VIEWS) $(LOGS)
+	$(PIN_ORDER) write $(BUILD)/final.odb $(PIN_WORK) 2>&1 | tee $(LOGS)/views_pins.log
+	$(PIN_ORDER) check $(BUILD)/final.odb $(PIN_WORK) 2>&1 | tee $(LOGS)/views_check_pins.log
+	cp $(addprefix $(PIN_WORK)/,$(PIN_FILES)) $(VIEWS)
+
 # Copies
 # ASAP7 has one set of extraction rules, so the flow's typical extraction serves every corner.
 $(VIEWS)/pab.spef: $(BUILD)/final.spef
@@ -74,11 +89,13 @@ $(VIEWS)/MANIFEST.txt: $(VIEW_FILES)
 # Each check must fail on a bad input, and for the reason given: the Liberty check on a copy of the slow model cut
 # after 20,000 lines, on a copy whose pilot_valid setup arc is turned into a second hold arc, and on a copy whose
 # pass_out[0] arc is made combinational from pass_in[0]; the abstract check on a copy without the VDD pin and on one
-# with VSS moved to M6; and the model SDC's filter on a driver set inside a loop, which it cannot take out.
+# with VSS moved to M6; the model SDC's filter on a driver set inside a loop, which it cannot take out; and the pin
+# order check (test-pin-order) on a copy whose east pins at orders 101 and 102 trade places and on one without the
+# last east pin.
 VIEWS_TEST := $(VIEWS_WORK)/test
 
-.PHONY: test-views-checks
-test-views-checks: $(VIEWS)/pab_slow.lib $(VIEWS)/pab.lef
+.PHONY: test-views-checks test-pin-order
+test-views-checks: $(VIEWS)/pab_slow.lib $(VIEWS)/pab.lef test-pin-order
 	@mkdir -p $(VIEWS_TEST)
 	head -n 20000 $(VIEWS)/pab_slow.lib > $(VIEWS_TEST)/truncated.lib
 	if VIEWS_STEP=check_liberty LIBERTY=$(VIEWS_TEST)/truncated.lib $(VIEWS_SESSION) flow/views.tcl \
@@ -107,3 +124,17 @@ test-views-checks: $(VIEWS)/pab_slow.lib $(VIEWS)/pab.lef
 	if $(call VIEWS_SDC_FILTER,$(VIEWS_TEST)/loop_driver.sdc,$(VIEWS_TEST)/loop_driver_model.sdc) \
 		> $(VIEWS_TEST)/loop_driver.txt; then exit 1; fi
 	grep '^3:foreach port .*set_driving_cell' $(VIEWS_TEST)/loop_driver.txt
+
+test-pin-order: $(addprefix $(VIEWS)/,$(PIN_FILES))
+	@mkdir -p $(VIEWS_TEST)/swapped $(VIEWS_TEST)/dropped
+	cp $(addprefix $(VIEWS)/,$(PIN_FILES)) $(VIEWS_TEST)/swapped
+	awk 'NR == FNR { if ($$1 == 101) first = $$2; if ($$1 == 102) second = $$2; next } \
+		$$1 == 101 { $$2 = second } $$1 == 102 { $$2 = first } 1' \
+		$(VIEWS)/pab_pins_east.txt $(VIEWS)/pab_pins_east.txt > $(VIEWS_TEST)/swapped/pab_pins_east.txt
+	if $(PIN_ORDER) check $(BUILD)/final.odb $(VIEWS_TEST)/swapped > $(VIEWS_TEST)/swapped.txt 2>&1; then exit 1; fi
+	grep '^FAIL east order 101 is pass_out\[101\] where the east neighbour has pass_out\[100\]$$' \
+		$(VIEWS_TEST)/swapped.txt
+	cp $(addprefix $(VIEWS)/,$(PIN_FILES)) $(VIEWS_TEST)/dropped
+	sed '$$d' $(VIEWS)/pab_pins_east.txt > $(VIEWS_TEST)/dropped/pab_pins_east.txt
+	if $(PIN_ORDER) check $(BUILD)/final.odb $(VIEWS_TEST)/dropped > $(VIEWS_TEST)/dropped.txt 2>&1; then exit 1; fi
+	grep '^FAIL pass_out\[511\] is in no edge file$$' $(VIEWS_TEST)/dropped.txt
