@@ -20,6 +20,49 @@ proc has_wired_signal {block nets} {
     return 0
 }
 
+# Wiring type of every wired signal and clock net
+# The database's Tcl interface cannot rewrite a wire's type, so the nets go out to DEF, come back with the type
+# changed in their routing statements, and must come back complete.
+proc set_wiring_type {block type} {
+    global build_dir
+    write_def $build_dir/10_eco_wiring.def
+    set source [open $build_dir/10_eco_wiring.def]
+    set target [open $build_dir/10_eco_wiring_[string tolower $type].def w]
+    set in_nets 0
+    while {[gets $source line] >= 0} {
+        if {!$in_nets} {
+            if {[regexp {^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS) } $line]} { puts $target $line }
+            if {![string match "NETS *" $line]} continue
+            set in_nets 1
+        }
+        regsub {\+ (ROUTED|FIXED) } $line "+ $type " line
+        puts $target $line
+        if {[string match "END NETS*" $line]} break
+    }
+    puts $target "END DESIGN"
+    close $source
+    close $target
+
+    set wired 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr wired
+    }
+    read_def -floorplan_initialize $build_dir/10_eco_wiring_[string tolower $type].def
+    set typed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        $decoder next
+        if {[$decoder getWireType] eq $type} { incr typed }
+    }
+    if {$typed != $wired} { error "$typed of $wired wires came back from DEF with the $type type" }
+    file delete $build_dir/10_eco_wiring.def $build_dir/10_eco_wiring_[string tolower $type].def
+    return $wired
+}
+
 # Markers of the router's check, each as its lines
 proc markers {path} {
     set found {}
@@ -94,92 +137,37 @@ if {$step eq "report"} {
 }
 
 # Detailed route
-# Only the nets that the repair touched are routed: they are the ones without a wire. The router's passes after the
-# first rip up and route again every net in each region that they visit, and a first trial that held only the clock
-# nets walked the whole design, had 2,300 to 2,700 violations after its first pass and stopped in its third with
-# DRT-1231 on pins of untouched nets (run 012). So every net that still has its wire, clock nets included, is held:
-# its wire is detached and stands in as special wiring, which the router keeps as it is, and is attached again
-# afterwards. The router refuses guides on special nets (DRT-0218), so theirs are set aside too.
+# Only the nets that the repair touched are routed: they are the ones without a wire. Every other wire, clock nets
+# included, is held with the FIXED type. The router neither rips up nor moves a net whose wiring is FIXED, and it
+# runs its first passes in incremental mode then, so it does not walk the whole design as it did with nothing held
+# (run 012). Held as special wiring instead, the wires hid their corners from the router's check, and new wires
+# came closer to them than the corner spacing rules allow (run 016). The wires are ROUTED again afterwards.
 if {$step eq "route"} {
     load_stage 10_2_eco_unrouted.odb
     set block [ord::get_db_block]
     set_routing_layers -signal M2-M7 -clock M4-M7
 
-    # The routed database keeps the router's access points. Left in place, they crash the router's final write
-    # (a segmentation fault in dbITerm::setAccessPoint) once nets are special, so they are computed anew.
-    foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
-    foreach inst [$block getInsts] {
-        foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
-    }
-
-    set held {}
     set routed 0
-    set held_clock 0
     foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} {
-            if {[$net getSigType] eq "CLOCK" && [$net getName] ni $clock_reroute} {
-                error "clock net [$net getName] has no wire"
-            }
-            if {[$net getITermCount] + [$net getBTermCount] > 1} { incr routed }
-            continue
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[$net getSigType] eq "CLOCK" && [$net getName] ni $clock_reroute} {
+            error "clock net [$net getName] has no wire"
         }
-        if {[$net getSigType] eq "CLOCK"} { incr held_clock }
-        set special [odb::dbSWire_create $net ROUTED]
-        set paths [odb::dbWirePathItr]
-        set path [odb::dbWirePath]
-        set path_shape [odb::dbWirePathShape]
-        $paths begin $wire
-        while {[$paths getNextPath $path]} {
-            while {[$paths getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    lassign [$shape getViaXY] x y
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} { set via [$shape getVia] }
-                    odb::dbSBox_create $special $via $x $y NONE
-
-                    # The router keeps clear of a held via's cut but not of its metal: new vias came 14 nm corner to
-                    # corner from held ones (run 014). The metal of each held via is held as rectangles too.
-                    foreach box [$via getBoxes] {
-                        set layer [$box getTechLayer]
-                        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-                        odb::dbSBox_create $special $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
-                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] NONE
-                    }
-                } else {
-                    odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] \
-                        [$shape yMax] NONE
-                }
-            }
-        }
-        set guides [lmap guide [$net getGuides] {
-            list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
-        }]
-        $net clearGuides
-        $wire detach
-        $net setSpecial
-        lappend held $net $wire $special $guides
+        if {[$net getITermCount] + [$net getBTermCount] > 1} { incr routed }
     }
-    puts "Wiring held on [expr {[llength $held] / 4}] nets, $held_clock of them clock nets; $routed nets to route"
+    set held [set_wiring_type $block FIXED]
+    puts "Wiring held on $held nets; $routed nets to route"
 
     # A violation against a held wire cannot be repaired by the router, so the route ends after a few passes of
     # repair, and every held net that a remaining violation names is released for the next attempt.
-    detailed_route -output_drc $reports/10_eco_drc.rpt -verbose 1 -droute_end_iter 10
+    detailed_route -output_drc $reports/10_eco_drc.rpt -verbose 1 -droute_end_iter 6
     set violations [drt::detailed_route_num_drvs]
-
-    foreach {net wire special guides} $held {
-        odb::dbSWire_destroy $special
-        $net clearSpecial
-        $wire attach $net
-        foreach guide $guides { odb::dbGuide_create $net {*}$guide }
-    }
+    set_wiring_type $block ROUTED
 
     # ASAP7 has no antenna rules and the platform no diode cell, so the check only shows that it ran.
     check_antennas -report_file $reports/10_eco_antennas.txt
     set summary [open $reports/10_eco_violations.txt a]
-    puts $summary "held nets [expr {[llength $held] / 4}], routed nets $routed"
+    puts $summary "held nets $held, routed nets $routed"
     puts $summary "router violations $violations"
     puts $summary "antenna violations [ant::antenna_violation_count]"
     close $summary
@@ -193,8 +181,7 @@ if {$step eq "route"} {
 # Check
 # The router's own check of the whole routed layout, in a session of its own, against the same check of the start.
 # It finds about 960 markers on a layout that the router finished clean (run 014), so only markers that the start
-# lacks count. Held as special wiring, a via's metal once let new vias come 14 nm corner to corner from it, which the
-# router did not see.
+# lacks count. It found the corner spacing misses that the router did not see against special wiring (run 016).
 if {$step eq "check"} {
     read_db $build_dir/10_eco.odb
     set_routing_layers -signal M2-M7 -clock M4-M7

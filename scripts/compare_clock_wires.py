@@ -14,14 +14,53 @@ def load(path):
     return database.getChip().getBlock()
 
 
-# The wire's encoding, opcode and operand, entry by entry. Layers, vias and terminals appear as the database's own
-# indices, which an ECO keeps for every object it does not remove.
+# The wire's geometry: each segment and via as the path iterator gives it, and the router's patches, which are no
+# part of the paths (a RECT opcode, 14, with four offsets from the point before it). The ECO route sends wires through
+# DEF and back, which keeps their shapes but not their encoding, so shapes are compared and not the codes.
 def wiring(net):
     wire = net.getWire()
     if wire is None:
         return None
-    entries = [f"{wire.getOpcode(index)} {wire.getData(index)}" for index in range(wire.length())]
-    return hashlib.sha256("\n".join(entries).encode()).hexdigest()
+    shapes = []
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths.begin(wire)
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                box = shape.getBox()
+                shapes.append(("via", via.getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            else:
+                shapes.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(),
+                               shape.yMax()))
+
+    offsets = [tuple(wire.getData(index + step) for step in range(4)) for index in range(wire.length())
+               if wire.getOpcode(index) & 0x1f == 14]
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    patches = 0
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            if point is None or patches >= len(offsets):
+                sys.exit(f"compare_clock_wires: cannot read a patch of {net.getName()}")
+            low_x, low_y, high_x, high_y = offsets[patches]
+            patches += 1
+            shapes.append(("patch", decoder.getLayer().getName(), point[0] + low_x, point[1] + low_y,
+                           point[0] + high_x, point[1] + high_y))
+    if patches != len(offsets):
+        sys.exit(f"compare_clock_wires: {patches} of {len(offsets)} patches of {net.getName()} decoded")
+    return hashlib.sha256(repr(sorted(shapes)).encode()).hexdigest()
 
 
 def sinks(net):
