@@ -165,11 +165,17 @@ covered by the run named in the last column.
        limit of 250 instances.
      - Serious
      - The lanes rotate ``out_peak`` and ``out_next`` into one bit-serial
-       compare per lane in ``pab_fit``, about 72 cells each, so the ECO comes
-       to about 175 cells before repair (estimate).
-     - Model tests of the serial compare (exist and pass). The netlist
-       change of ``flow/eco_netlist.py`` on run 012's routed database adds
-       271 cells, over the limit (run 015), so this row is open.
+       compare per lane in ``pab_fit``. The two compares run in step from lane
+       0's record and share the bit counter, the busy flop and the operand
+       windows, and the result waits for that busy flop, 8 cycles earlier
+       than with a compare per lane (latency 1,162 cycles). The netlist
+       change keeps merged registers under their database names, so the
+       result register is mended in place and not rebuilt.
+     - Model tests of the serial compare for both lanes (exist and pass). The
+       netlist change on run 014's routed database adds 148 cells with
+       32 flip-flops and moves none, and its changed cones were proved equal
+       to the patched synthesis (run 019). Repair and routing are not yet
+       run.
    * - E-3
      - The ECO's route destroyed every signal wire, clock nets included, and
        routed the whole block again, so a functional ECO would rewire the
@@ -194,6 +200,19 @@ covered by the run named in the last column.
        designed buffer tree built at stitching.
      - Sign-off electrical check at every corner and mode: no pin over the
        limit in run 014.
+   * - E-5
+     - ``pab_eco2``'s netlist change adds 205 cells on ``pab_eco1``'s layout
+       and leaves 45 of the 250 instances for repair buffers, where about 60
+       are expected.
+     - Moderate
+     - None yet. 32 of the cells serve the rule that an unlocked start keeps
+       the reference, most of them the 16-to-1 multiplexer that reads the
+       start subcarrier's lock bit. Without the rule the change comes to 173
+       cells, and software would discard results that start at an unlocked
+       subcarrier in ``pab_eco2`` too, as it does in the base and
+       ``pab_eco1``. The rule stays until that is decided.
+     - Run 019 (cells added, and the change without the rule). Repair and
+       routing are not yet run.
 
 Review of the ECO revisions
 ---------------------------
@@ -221,13 +240,13 @@ revision has a routed layout yet.
        cycles after the last record, and the compare ends 38 cycles after
        it.
      - Serious
-     - Both compares' busy flops join the fit's clock gate enable, and every
-       compare flop is on the fit's gated clock. The lane clock now stops 65
-       cycles after its last bin (base 28) and the fit's 43 after its last
-       record (base 8).
-     - Gate probes with drain limits 65 and 43 in every ``PAB_RTL_PROBES``
-       run, and ``+test=latency`` at 1,170 cycles, both passing on the
-       ``pab_eco1`` and ``pab_eco2`` RTL.
+     - The compares' busy flop joins the fit's clock gate enable, and every
+       compare flop is on the fit's gated clock. Lane 0's clock now stops 65
+       cycles after its last bin, lane 1's 57 (base 28) and the fit's 35
+       after its last record (base 8).
+     - Gate probes with drain limits 65, 57 and 35 in every
+       ``PAB_RTL_PROBES`` run, and ``+test=latency`` at 1,162 cycles, both
+       passing on the ``pab_eco1`` and ``pab_eco2`` RTL.
    * - ER-2
      - ``pab_eco2`` forces an unlocked reference into the first block after a
        reset when a drop chooses its start. Subcarrier 6 drops before block 0,
@@ -249,10 +268,9 @@ revision has a routed layout yet.
      - Serious
      - The kept reference is the polarization's last reported intercept,
        which peak qualification holds on a rejection. Back to back that beat
-       loads at ``S + 143`` and the first X record is taken at ``S + 158``, a
-       margin of 15 cycles. The review's 144 and 157 agree within a cycle of
-       counting. The worked example is redone with a drop that moves the
-       start.
+       loads at ``S + 135`` and the first X record is taken at ``S + 158``, a
+       margin of 23 cycles. The worked example is redone with a drop that
+       moves the start.
      - Model tests ``test_rejected_record_never_becomes_the_reference`` and
        ``test_worked_example``. ``+test=eco2_reference``, passing on the
        ``pab_eco2`` RTL.
@@ -283,10 +301,10 @@ revision has a routed layout yet.
        ``out_next[0]`` to ``out_next[31]`` as enable flip-flops
        (``$_DFFE_PP_``, hold term in an ``AO21``), so the rotation only
        rewires the hold input.
-     - The netlist change on run 012's routed database moves the hold
+     - The netlist change on run 014's routed database moves the hold
        input of all 128 registers by one connection each, with no new cell,
        and its changed cones were proved equal to the patched synthesis
-       (run 015). The revision's sign-off is not yet run.
+       (runs 015 and 017). The revision's sign-off is not yet run.
    * - ER-7
      - The serial compare was not fully specified. The rotating registers
        wrap at ``s`` = 32 to 37 and the delay line's contents before bit 0
@@ -296,9 +314,10 @@ revision has a routed layout yet.
        line.
      - Moderate
      - The bit counter (0 to 37), the masks, ``4*peak`` bit ``s`` from lane
-       bit 19 (``peak`` bit ``s - 2``), ``next`` from lane bit 21 into a
-       zero-filled delay line, and the edge at which the peak log takes lane
-       bits ``[20:5]`` are specified.
+       0's bit 19 or lane 1's bit 27 (``peak`` bit ``s - 2``), ``next`` from
+       lane 0's bit 21 or lane 1's bit 29 into a zero-filled delay line, and
+       the edge at which the peak log takes lane bits ``[20:5]`` are
+       specified.
      - Model tests ``test_serial_compare_*``,
        ``test_wrapped_bits_need_the_masks`` and
        ``test_log_fields_from_rotated_registers``. ``+test=eco1_ratio``
@@ -308,9 +327,9 @@ revision has a routed layout yet.
      - When the reject flags clear, and whether the compare is reset, were
        not stated.
      - Moderate
-     - The busy flops and bit counters are reset with the core reset, and
+     - The busy flop and the bit counter are reset with the core reset, and
        each polarization's flag clears at its first record of every block.
-       The delay line needs no reset.
+       The delay lines need no reset.
      - Model tests ``test_flags_clear_with_each_block``,
        ``test_reset_forgets_the_held_fit`` and
        ``test_reject_without_reference_clears_with_the_next_block``. The

@@ -516,7 +516,7 @@ the cycle in which the scheduler decides to issue the block's first frame
 (``start_block`` in ``pab_scheduler``). A record is taken by the fit at the
 edge that ends the cycle in which its lane's ``out_valid`` is high. We
 measured the base figures by probing the base RTL in its ``latency`` and
-``workload`` runs at two lanes, and the ECO column adds the 35 cycles of the
+``workload`` runs at two lanes, and the ECO column adds the 27 cycles of the
 compare (below).
 
 .. list-table::
@@ -539,12 +539,12 @@ compare (below).
    * - Start edge of the next block, back to back
      - ``S + 1,024``
      - same
-   * - Compare of the last record ends
+   * - Compare of the last records ends
      -
-     - ``S + 1,163``
+     - ``S + 1,155``
    * - Result register loads and ``result_valid`` rises
      - ``S + 1,132``
-     - ``S + 1,167``
+     - ``S + 1,159``
 
 An idle engine is one with no frame in issue (the previous block's flush
 frame has ended) and no pilot memory access pending. The base's measured
@@ -634,11 +634,13 @@ log alone.
 The fit copies ``CTRL.ratio`` at the edge that takes the block's first X
 record (``S + 158``), decoded as the three selects of the multiple that the
 compares use, and compares every stream of the block with that copy.
-The first X record's own compare starts in that same cycle and takes the
-ratio from the register being copied, so it uses the same value. A block
-therefore never mixes two settings. At most one block has passed its first
-record without having sent its beat, so after a write to ``CTRL.ratio`` the
-next result beat may use either value and every later beat uses the new one.
+The compares of the first X and Y records start in that same cycle (section
+"Serial compare"). Bit 0 of a compare does not depend on the ratio, because
+the delay line is still empty and ``4*peak`` has a 0 there, so they read the
+copy from bit 1 on. A block therefore never mixes two settings. At most one
+block has passed its first record without having sent its beat, so after a
+write to ``CTRL.ratio`` the next result beat may use either value and every
+later beat uses the new one.
 
 Each polarization has a reject flag in ``pab_fit``. The flag clears at the
 edge that takes the polarization's first record of a block and is set by any
@@ -673,11 +675,17 @@ The peak log takes its ``peak`` and ``next`` fields from lane bits ``[20:5]``
 at the edge that ends cycle ``c``, the same edge at which the base takes bits
 ``[31:16]``, and those lane bits hold record bits ``[31:16]`` then.
 
-``pab_fit`` has one compare per lane, started by the lane's ``out_valid``. It
-handles bit ``s`` of ``4*peak`` and of the selected multiple of ``next`` in
-cycle ``c + s``, for ``s`` from 0 to 37. 38 bits hold ``64*next``, which is
-below 2^38, so no carry is left after bit 37. The operands come from these
-places.
+``pab_fit`` has one compare per lane, and both run in step from the cycle
+``c`` in which lane 0's ``out_valid`` is high. At two lanes lane 1 delivers
+its record exactly 8 cycles after lane 0 (Block timeline), because the
+scheduler issues lane 1 the same frames 8 cycles later and the lanes are
+alike. Lane 1 loads its registers 12 cycles before its own ``out_valid``, so
+in cycle ``c`` they already hold its record, rotated by 3 places. Running the
+two compares in step lets them share one bit counter, one busy flop and the
+operand windows. Each compare handles bit ``s`` of ``4*peak`` and of the
+selected multiple of ``next`` in cycle ``c + s``, for ``s`` from 0 to 37. 38
+bits hold ``64*next``, which is below 2^38, so no carry is left after bit 37.
+The operands come from these places.
 
 .. list-table::
    :header-rows: 1
@@ -687,10 +695,12 @@ places.
      - Source
      - Reads as 0 for
    * - ``next`` bit ``s``
-     - lane bit 21 of ``out_next``, which holds record bit ``s mod 32``
+     - bit 21 of lane 0's ``out_next`` or bit 29 of lane 1's, which hold
+       record bit ``s mod 32``
      - ``s`` = 32 to 37
    * - ``4*peak`` bit ``s``, that is ``peak`` bit ``s - 2``
-     - lane bit 19 of ``out_peak``, which holds record bit ``(s - 2) mod 32``
+     - bit 19 of lane 0's ``out_peak`` or bit 27 of lane 1's, which hold
+       record bit ``(s - 2) mod 32``
      - ``s`` = 0, 1 and 34 to 37
    * - ``(2^j)*next`` bit ``s``, ``j`` = 2 to 6
      - stage ``j`` of a six-stage delay line fed with the masked ``next`` bit
@@ -700,54 +710,56 @@ The masks are needed because the registers wrap. Without them the bits of
 ``next`` that come round again at ``s`` = 32 to 37 enter the product (2x with
 a peak of 16 and a next of 3 would be rejected).
 
-* A bit counter runs from 0 to 37. It stands at 0 while the compare is idle,
-  so cycle ``c`` is bit 0. A busy flop is set at the edge that ends cycle
-  ``c`` and cleared at the edge that ends cycle ``c + 37``, so it is high in
-  cycles ``c + 1`` to ``c + 37``.
-* The delay line shifts at every edge of the fit's clock. It takes ``next``
-  bit ``s`` for ``s`` up to 31 and 0 at every other time, idle cycles
-  included, so stage ``j`` holds ``next`` bit ``s - j`` and zeros below bit
-  ``j``. It needs no reset. Every compare ends with six zeros, and the core
-  reset keeps the fit's clock running with the compare idle for far more than
-  six cycles.
+* The bit counter runs from 0 to 37. It stands at 0 while the compares are
+  idle, so cycle ``c`` is bit 0. The busy flop is set at the edge that ends
+  cycle ``c`` and cleared at the edge that ends cycle ``c + 37``, so it is
+  high in cycles ``c + 1`` to ``c + 37``.
+* Each lane's delay line shifts at every edge of the fit's clock. It takes
+  ``next`` bit ``s`` for ``s`` up to 31 and 0 at every other time, idle
+  cycles included, so stage ``j`` holds ``next`` bit ``s - j`` and zeros
+  below bit ``j``. It needs no reset. Every compare ends with six zeros, and
+  the core reset keeps the fit's clock running with the compares idle for far
+  more than six cycles.
 * The copied ratio selects ``16n`` (stage 4), ``16n + 8n + n`` (stages 4 and
   3 and the line's input), ``32n + 4n`` (stages 5 and 2) or ``64n`` (stage 6).
-  A 2-bit carry adds them, cleared for bit 0.
+  Two full adders add the three terms and two carry flops of weight 1, which
+  are cleared for bit 0.
 * One flop keeps whether ``4*peak`` is greater so far. In each bit it takes
   ``4*peak``'s bit wherever that differs from the product's bit, and it is
   cleared for bit 0. A record that is not greater after bit 37 sets the reject
   flag of its polarization at the edge that ends cycle ``c + 37``.
 * Each compare reads the polarization of its record from the lane's tag when
-  it ends. The tag is not loaded again until at least 52 cycles after the
-  record, so it still holds the record's polarization at bit 37. At two lanes
-  lane 0 always carries X and lane 1 Y.
+  it ends. Lane 0's tag is not loaded again until cycle ``c + 52`` and lane
+  1's until ``c + 60``, so both still hold their records' polarizations at
+  bit 37. At two lanes lane 0 always carries X and lane 1 Y. At one lane
+  (``LANES`` = 1) lane 0 carries both and the lane 1 compare is left out of
+  the flags.
 
 Every flop of the compares, the ratio copy and the reject flags is on the
-fit's gated clock. The busy flops and the bit counters are reset with the core
-reset. The delay line, the carry, the greater flop and the flags have no
-reset. The busy flops drive the lane clock gates (below), so
-the four-state simulation must show no unknown value on a lane's clock gate
-enable after the reset.
+fit's gated clock. The busy flop and the bit counter are reset with the core
+reset. The delay lines, the carries, the greater flops and the flags have no
+reset. The busy flop drives both lane clock gates (below), so the four-state
+simulation must show no unknown value on a lane's clock gate enable after the
+reset.
 
 Clock gates and latency (pab_eco1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The rotation has to go on until bit 33 of the compare, which reads ``peak``
-bit 31, and the compare's flops have to be clocked until bit 37. Each lane's
-clock gate enable therefore gains its compare's busy flop as one more OR
-input, and the fit's gate enable gains both busy flops. The base fit opens
-its gate only on a record and while it forms the result, and its compares
-would otherwise stop halfway.
+bit 31, and the compares' flops have to be clocked until bit 37. Each lane's
+clock gate enable therefore gains the busy flop as one more OR input, and so
+does the fit's gate enable. The base fit opens its gate only on a record and
+while it forms the result, and its compares would otherwise stop halfway.
 
-The result is formed when both lanes' records are in the sums and both
-compares are idle. For the block's last record, taken at edge ``R``, the
-compare ends at ``R + 37``, the result pipeline starts in the cycle that ends
-at ``R + 38`` and the result register loads at ``R + 41``, 35 edges later than
-the base's ``R + 6``. The latency budget above becomes 1,173 of the 1,200
-cycles, and the testbench should measure 1,170. The pipeline still reads the
-sums, the reference, the header and the flat flags in place. Back to back,
-the next block's first record is taken at ``R + 56``, 18 cycles after the
-pipeline has read them.
+The result is formed when both lanes' records are in the sums and the
+compares are idle. The block's last record is lane 1's, taken at edge ``R``.
+Its compare started with lane 0's record 8 cycles earlier and ends at
+``R + 29``, the result pipeline starts in the cycle that ends at ``R + 30``
+and the result register loads at ``R + 33``, 27 edges later than the base's
+``R + 6``. The latency budget above becomes 1,165 of the 1,200 cycles, and the
+testbench measures 1,162. The pipeline still reads the sums, the reference,
+the header and the flat flags in place. Back to back, the next block's first
+record is taken at ``R + 56``, 26 cycles after the pipeline has read them.
 
 The clock gates keep running for longer after the last work. Counting, as
 the testbench's probes do, the first edge on which a clock no longer pulses:
@@ -759,27 +771,35 @@ the testbench's probes do, the first edge on which a clock no longer pulses:
    * - Clock
      - Base
      - From ``pab_eco1`` on
-   * - Lane, after its last bin ``L``
+   * - Lane 0, after its last bin ``L``
      - last pulse ``L + 27``, stops 28 cycles after
      - last pulse ``L + 64``, stops 65 cycles after
+   * - Lane 1, after its last bin ``L``
+     - last pulse ``L + 27``, stops 28 cycles after
+     - last pulse ``L + 56``, stops 57 cycles after
    * - Fit, after its last record ``R``
      - last pulse ``R + 7``, stops 8 cycles after
-     - last pulse ``R + 42``, stops 43 cycles after
+     - last pulse ``R + 34``, stops 35 cycles after
 
-A lane takes its last record at ``L + 27`` and its compare keeps the clock on
-for 37 more edges. The fit's last pulse is the edge after the result register
-loads, because ``result_valid`` holds the gate open for one cycle. The
-probes' drain limits become 65 for the lanes and 43 for the fit.
+A lane takes its last record at ``L + 27``. The busy flop keeps both lane
+clocks on for 37 edges after lane 0's record, which is 29 after lane 1's. The
+fit's last pulse is the edge after the result register loads, because
+``result_valid`` holds the gate open for one cycle. The probes' drain limits
+become 65 for lane 0, 57 for lane 1 and 35 for the fit.
 
 ``CTRL.ratio`` is already stored in ``pab_regs``, reset to 0 and read back,
-so the ECO only wires it to ``pab_fit``. A sketch of one compare maps to 72
-to 74 cells, and the ratio copy, the flags, the field enables and the wait
-for the compares to about 20. With the three clock gate inputs and the
-steering of the two compares' results to the flags, the ECO comes to about
-175 cells before repair, and we allow up to 200. The synthesis of the
-patched RTL gives 77 cells for each compare (16 flip-flops) and 44 for the
-qualification (9 flip-flops), 198 new cells with 41 flip-flops, plus a few
-cells of edits in ``pab_fit``. The layout's own count is the ECO run's.
+so the ECO only wires it to ``pab_fit``. The synthesis of the patched RTL
+gives 134 cells for ``pab_peak_qualify`` with both compares, 32 of them
+flip-flops. The netlist change on run 014's layout adds 148 cells and moves
+none (run 019): 125 for the qualification, 2 in front of each lane's clock
+gate, 1 in front of the fit's, and 18 for the result field enables, the wait
+for the compares and the complements they need. That leaves about 100 of the
+250 for repair buffers.
+
+Each lane's own gate enable and the fit's are kept as nets of their own in
+the RTL (``lane_active``, ``fit_active``), so the busy flop joins them in
+front of the clock gate and the netlist change does not rebuild the enable
+trees.
 
 Scheduler priority (pab_eco2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -829,14 +849,15 @@ slots. The boundary cycles themselves are checked in our RTL runs
 
 The result beat's ``start`` field reports the subcarrier at which the block
 actually started, and the peak log entry of a record stays ``16*k + (block %
-16)``. The scheduler numbers a block's frames from a new 4-bit start register,
-loaded at each start edge, where the base uses the block number. That register
-is loaded again at the next start, which back to back comes at ``S + 1,024``,
-before the block's last records (``S + 1,054`` to ``S + 1,126``) and its beat
-(``S + 1,167``). So the fit must not read it. The fit copies the start,
-with the block number and the pilot set, from the tag of the block's first X
-record into its header register, as the base already does, and the beat
-reports that copy. This costs no cell in the fit.
+16)``. The scheduler gives a block's first frame the start subcarrier and
+every later frame the subcarrier after that of lane 0's previous real frame,
+which its frame register holds, where the base adds the pair count to the
+block number. That register is loaded again at the next start, which back to
+back comes at ``S + 1,024``, before the block's last records (``S + 1,054`` to
+``S + 1,126``) and its beat (``S + 1,159``). So the fit must not read it. The
+fit copies the start, with the block number and the pilot set, from the tag of
+the block's first X record into its header register, as the base already
+does, and the beat reports that copy. This costs no cell in the fit.
 
 The fit's reference
 ~~~~~~~~~~~~~~~~~~~
@@ -861,8 +882,8 @@ first, so it settles the reference.
   the intercept field of the result register at the edge that takes the
   first record. Peak qualification holds that field when the polarization is
   rejected, so a rejected record or block never becomes a reference. Back to
-  back, the previous block's beat loads at ``S + 143`` and the first X record
-  is taken at ``S + 158``, 15 cycles later (23 for Y).
+  back, the previous block's beat loads at ``S + 135`` and the first X record
+  is taken at ``S + 158``, 23 cycles later (31 for Y).
 * Each polarization has a reference-valid flop, reset to 0 and set when the
   result register loads that polarization's intercept. When a block must keep
   the reference and the flop is 0, the polarization is rejected through the
@@ -904,11 +925,17 @@ needs a 2-to-1 multiplexer in front of each existing reference register
 (32 bits), the two valid flops and the first-record input of the reject
 flags.
 
-Sketches map the lock copy, the drop record, the priority encoder, the start
-register and the keep flop to about 150 cells in the scheduler, and the fit's
-part to about 40, about 190 cells in all. We expect 190 to 230 cells before
-repair once they are merged into the real units, which leaves little of the
-250 for repair buffers. The synthesis of the patched RTL gives 159 cells with
-37 flip-flops for the start selection and 9 with 2 for the reference-valid
-flops, plus the fit's 2-to-1 reference multiplexer (about 32 cells, not
-separable in the synthesis from the mapper's changes), so about 200 cells.
+The synthesis of the patched RTL gives 145 cells for the start selection
+(``pab_start_select``, 33 flip-flops) and 80 for the kept reference
+(``pab_reference_keep``, 2 flip-flops), where the mapper builds every bit of
+the multiplexer from two cells. The multiplexer has a module of its own, so
+that its outputs are nets that the netlist change can put in front of the
+reference registers. The netlist change on ``pab_eco1``'s layout adds 205
+cells and moves none (run 019): 137 for the start selection, 42 for the kept
+reference, where the script joins each bit's two cells into one ``AO22``, 23
+for the subcarrier of later frames, one ``OR2`` in front of each reject flag
+and one more in ``pab_fit``. That leaves 45 of the 250 for repair buffers,
+fewer than ``pab_eco1`` leaves. 32 of the cells serve the rule that an
+unlocked start keeps the reference, most of them the 16-to-1 multiplexer that
+reads the start subcarrier's lock bit. Without that rule the change would
+come to 173 cells.

@@ -365,6 +365,84 @@ def liberty_functions():
     return functions
 
 
+# Single library cells by function
+# Each allowed combinational cell with one output is listed under the truth table of every order of its inputs, so
+# that a small cone of new cells can be replaced by one cell that computes the same function.
+COLLAPSE_INPUTS = 6
+
+# Cells that the synthesis may not use either (DONT_USE_CELLS in the Makefile)
+DONT_USE = re.compile(r"x1p|xp\d|^SDF|^ICG|^DFFHQx4")
+
+
+def truth_table(cells, leaves, output):
+    """Truth table of output over the leaves (sources), from cells given in topological order as (cell, pin)."""
+    width = 1 << len(leaves)
+    mask = (1 << width) - 1
+    values = {}
+    for index, leaf in enumerate(leaves):
+        word = 0
+        for row in range(width):
+            if row >> index & 1:
+                word |= 1 << row
+        values[leaf] = word
+    for cell, pin, inputs in cells:
+        values[("G", cell.name, pin)] = collapse_functions()[(cell.type, pin)](
+            {input_pin: values[source] for input_pin, source in inputs.items()}, mask)
+    return values[output]
+
+
+def collapse_functions():
+    if not hasattr(collapse_functions, "table"):
+        collapse_functions.table = liberty_functions()
+    return collapse_functions.table
+
+
+def single_cells():
+    """Truth table and input count to (cell, output pin, input pins in truth-table order)."""
+    if hasattr(single_cells, "table"):
+        return single_cells.table
+    table = {}
+    pins_of = collections.defaultdict(list)
+    outputs = collections.Counter()
+    for cell, pin in collapse_functions():
+        outputs[cell] += 1
+    for path in liberty_files():
+        if "SEQ" in path.name or "fakeram" in path.name:
+            continue
+        opener = gzip.open if path.suffix == ".gz" else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for chunk in re.split(r"\n\s*cell\s*\(", text)[1:]:
+            name = re.match(r'\s*"?(\w+)"?\s*\)', chunk).group(1)
+            for pin_chunk in re.split(r"\n\s*pin\s*\(", chunk)[1:]:
+                pin = re.match(r'\s*"?(\w+)"?\s*\)', pin_chunk).group(1)
+                found = re.search(r'\bfunction\s*:\s*"([^"]+)"', pin_chunk)
+                if found is not None and re.search(r"direction\s*:\s*output", pin_chunk):
+                    pins_of[(name, pin)] = sorted(set(re.findall(r"\b([A-Za-z_]\w*)\b", found.group(1))))
+    ranked = []
+    for (name, pin), inputs in pins_of.items():
+        match = CELL_NAME.match(name)
+        if match is None or outputs[name] != 1 or DONT_USE.search(name) or not inputs:
+            continue
+        if match.group(1) in BUFFERS or match.group(1) in TIES or len(inputs) > COLLAPSE_INPUTS:
+            continue
+        # Smallest drive first, then the LVT cell
+        drive = float(match.group(2).replace("p", "."))
+        ranked.append((drive, match.group(4) != "L", name, pin, inputs))
+    for _, _, name, pin, inputs in sorted(ranked):
+        function = collapse_functions()[(name, pin)]
+        width = 1 << len(inputs)
+        mask = (1 << width) - 1
+        for order in itertools.permutations(inputs):
+            values = {}
+            for index, input_pin in enumerate(order):
+                values[input_pin] = sum(1 << row for row in range(width) if row >> index & 1)
+            key = (len(inputs), function(values, mask))
+            table.setdefault(key, (name, pin, order))
+    single_cells.table = table
+    return table
+
+
 class Simulation(Evaluation):
     """Words of random patterns, followed by given patterns (leaf values from counterexamples)."""
 
@@ -659,6 +737,56 @@ def read_netlists(pairs, work):
         for _, _, job in jobs:
             job.result()
     return [netlist_from_json(target, label) for label, target, _ in jobs]
+
+
+# Synthesis merges registers that always hold the same value and keeps one of them, and after a change elsewhere in
+# the module it may keep another one (result_fields[67] for [67:71] instead of [71]). Such a register is renamed to
+# the name that the reference keeps, when both drive exactly the same output ports, so that it is mended in place
+# and not built again with its whole cone.
+def port_registers(netlist):
+    ports = collections.defaultdict(set)
+    for port, bit in netlist.outputs.items():
+        for _ in range(20):
+            driver = netlist.driver.get(bit)
+            if driver is None or driver[0] is None:
+                break
+            cell = netlist.cells[driver[0]]
+            if cell.family in FLOPS:
+                ports[cell.name].add(port)
+                break
+            if cell.family not in BUFFERS and cell.family not in INVERTERS:
+                break
+            bit = cell.pins["A"]
+    return ports
+
+
+def align_registers(reference, netlist):
+    ours, theirs = netlist.registers(), reference.registers()
+    kept = {key: name for key, name in theirs.items() if key not in ours}
+    if not kept:
+        return []
+    reference_ports = port_registers(reference)
+    by_ports = collections.defaultdict(list)
+    for name in kept.values():
+        if reference_ports.get(name):
+            by_ports[frozenset(reference_ports[name])].append(name)
+    netlist_ports = port_registers(netlist)
+    renames = []
+    for key, name in sorted(ours.items()):
+        if key in theirs or not netlist_ports.get(name):
+            continue
+        match = by_ports.get(frozenset(netlist_ports[name]), [])
+        if len(match) == 1:
+            renames.append((netlist.label, name, match[0]))
+    for _, old, new in renames:
+        cell = netlist.cells.pop(old)
+        cell.name = new
+        netlist.cells[new] = cell
+    if renames:
+        netlist.driver = {}
+        netlist.loads = collections.defaultdict(list)
+        netlist.finish()
+    return renames
 
 
 # Database
@@ -1607,16 +1735,80 @@ class Eco:
                 self.realized[source] = net
             return net
 
-        inst = self.new_inst(cell.type, self.unique("inst"), cell.name)
+        merged = self.collapse(cell, source[2])
+        if merged is not None:
+            master, output, connections, names = merged
+            inst = self.new_inst(master, self.unique("inst"), " + ".join(names))
+        else:
+            output, connections = source[2], {pin: cell.pins[pin] for pin in cell.inputs()}
+            inst = self.new_inst(cell.type, self.unique("inst"), cell.name)
         net = self.new_net()
-        inst.findITerm(source[2]).connect(net)
+        inst.findITerm(output).connect(net)
         self.realized[source] = net
-        for pin in cell.inputs():
-            target = self.realize(cell.pins[pin])
+        for pin, input_bit in connections.items():
+            target = self.realize(input_bit)
             if isinstance(target, tuple):
                 target = self.tie(target[1], f"{inst.getName()}/{pin}")
             inst.findITerm(pin).connect(target)
         return net
+
+    # A new cell takes in the new cells that drive only it, as long as one library cell computes the result. The
+    # synthesis maps for speed and often uses two cells where one does, as AND2 into AO21 for an AO22.
+    def collapse(self, cell, pin):
+        patched = self.patched
+        if len(cell.outputs) != 1 or cell.family in BUFFERS or cell.family in TIES or cell.family in FLOPS:
+            return None
+
+        def absorbable(bit):
+            source = patched.source(bit)
+            if source[0] != "G" or source in self.realized or patched.driver.get(bit) != (source[1], source[2]):
+                return None
+            inner = patched.cells[source[1]]
+            loads = patched.loads.get(bit, [])
+            if (inner.family in FLOPS or inner.family in BUFFERS or inner.family in TIES or inner.family == "ICG"
+                    or is_macro(inner.type) or len(inner.outputs) != 1 or len(loads) != 1
+                    or loads[0][0] not in members or inner.name in self.pair_of_patched
+                    or self.patched_function(bit) in self.reuse):
+                return None
+            return inner
+
+        members = {cell.name}
+        inputs = {input_pin: patched.source(cell.pins[input_pin]) for input_pin in cell.inputs()}
+        cells = [(cell, pin, inputs)]
+        leaves = list(dict.fromkeys(inputs.values()))
+        bits = {}
+        for input_pin in cell.inputs():
+            bits.setdefault(patched.source(cell.pins[input_pin]), cell.pins[input_pin])
+        best = None
+        changed = True
+        while changed:
+            changed = False
+            for leaf in list(leaves):
+                inner = absorbable(bits[leaf]) if leaf in bits else None
+                if inner is None:
+                    continue
+                inner_inputs = {input_pin: patched.source(inner.pins[input_pin]) for input_pin in inner.inputs()}
+                trial = [item for item in leaves if item != leaf]
+                trial += [item for item in dict.fromkeys(inner_inputs.values()) if item not in trial]
+                if len(trial) > COLLAPSE_INPUTS:
+                    continue
+                order = [(inner, leaf[2], inner_inputs)] + cells
+                table = truth_table(order, trial, ("G", cell.name, pin))
+                found = single_cells().get((len(trial), table))
+                if found is None:
+                    continue
+                cells, leaves = order, trial
+                for input_pin in inner.inputs():
+                    bits.setdefault(inner_inputs[input_pin], inner.pins[input_pin])
+                members.add(inner.name)
+                best = found
+                changed = True
+                break
+        if best is None:
+            return None
+        master, output, order = best
+        connections = {input_pin: bits[leaf] for input_pin, leaf in zip(order, leaves)}
+        return master, output, connections, [item[0].name for item in cells[::-1]]
 
     def recipe_net(self, recipe):
         kind, bit = recipe
@@ -1680,6 +1872,8 @@ class Eco:
                 continue
             bit = self.patched_data[key]
             before = len(self.added)
+            if self.mend_with_gate(key):
+                continue
             target = self.realize(bit)
             if key not in self.base_data:
                 self.method[key] = "new"
@@ -1702,6 +1896,82 @@ class Eco:
         for name in sorted(self.pair_of_patched):
             cell = self.patched.cells[name]
             self.realize(cell.pins[next(iter(cell.outputs))])
+
+    # An endpoint whose patched function is its present one combined with one other net (f = g | x, g & x or
+    # g ^ x, x possibly inverted) keeps its cone and gets one gate in front of its pin, where the random words show
+    # it. The final check proves the result.
+    def mend_with_gate(self, key):
+        if key[0] not in ("D", "E") or key not in self.base_data or key[1] in self.new_flops:
+            return False
+        base_bit = self.base_data[key]
+        cone = fanin_cells(self.base, [base_bit])
+        if cone & (set(self.pair_of_base) | self.tainted) or any(name.startswith("+") for name in cone):
+            return False
+        mask = self.mask
+        wanted = self.patched_words(self.patched_data[key])
+        present = self.base_words(base_bit)
+        gates = (("OR2x2_ASAP7_75t_L", False, lambda x: present | x),
+                 ("AND2x2_ASAP7_75t_L", False, lambda x: present & x),
+                 ("XOR2x1_ASAP7_75t_L", False, lambda x: present ^ x),
+                 ("OR2x2_ASAP7_75t_L", True, lambda x: present | (~x & mask)),
+                 ("AND2x2_ASAP7_75t_L", True, lambda x: present & ~x))
+        best = None
+        patched = self.patched
+        names = fanin_cells(patched, [self.patched_data[key]])
+        sources = {("G", name, pin) for name in names for pin in patched.cells[name].outputs
+                   if patched.cells[name].family not in BUFFERS}
+        sources |= {patched.source(bit) for bit in self.patched_leaves([self.patched_data[key]])}
+        for source in sorted(sources, key=str):
+            if source[0] == "G":
+                cell = patched.cells[source[1]]
+                bit = cell.pins[source[2]]
+            else:
+                bit = patched.inputs[source[1]]
+            word = self.patched_words(bit)
+            for master, invert, combine in gates:
+                if combine(word) != wanted:
+                    continue
+                cost = self.creation_cost(bit, set()) + invert
+                if best is None or cost < best[0]:
+                    best = (cost, master, invert, bit)
+        if best is None or best[0] >= 4:
+            return False
+        _, master, invert, bit = best
+        iterm = self.endpoint_pin(key)
+        point = self.attach_point(iterm)
+        present_net = point.getNet()
+        other = self.realize(bit)
+        if isinstance(other, tuple):
+            return False
+        if invert:
+            other = self.inverted(other)
+        inst = self.new_inst(master, self.unique("inst"), f"{key[1]} with {patched.source(bit)[1]}")
+        net = self.new_net()
+        inst.findITerm("Y").connect(net)
+        inst.findITerm("A").connect(present_net)
+        inst.findITerm("B").connect(other)
+        self.touch(present_net)
+        self.touch(other)
+        self.drive(iterm, net, f"endpoint {key[1]}")
+        self.method[key] = f"one gate ({master.split('_')[0]})"
+        return True
+
+    def creation_cost(self, bit, seen, limit=8):
+        """New cells that realizing a patched net would take, counted up to the limit."""
+        source = self.patched.source(bit)
+        if source in seen or source in self.realized or source[0] != "G":
+            return 0
+        seen.add(source)
+        cell = self.patched.cells[source[1]]
+        if (cell.family in FLOPS or cell.family == "ICG" or is_macro(cell.type) or cell.name in self.pair_of_patched
+                or self.patched_function(bit) in self.reuse):
+            return 0
+        cost = 1
+        for pin in cell.inputs():
+            if cost >= limit:
+                break
+            cost += self.creation_cost(cell.pins[pin], seen, limit - cost)
+        return cost
 
     def drive_port(self, port, target):
         bterm = self.block.findBTerm(port)
@@ -2150,6 +2420,9 @@ def write_report(eco, path, elapsed):
     lines += [f"{name:<50} {clock:<40} {leaf:<48} {enable:<24} {chain:<15} {place}"
               for name, clock, leaf, enable, chain, place in eco.flop_report] + [""]
     lines += ["Removed flops", ""] + [eco.base_registers[key] for key in eco.removed_registers] + [""]
+    if eco.aligned:
+        lines += ["Merged registers kept under the database's name (netlist: synthesized name -> database name)", ""]
+        lines += [f"{label}: {old} -> {new}" for label, old, new in eco.aligned] + [""]
     if eco.type_renamed:
         lines += ["Registers whose synthesis suffix changed (the database keeps its name)", ""]
         lines += [f"{old} -> {new}" for old, new in eco.type_renamed] + [""]
@@ -2186,6 +2459,9 @@ def run_apply(arguments):
         base_source = ("base", work / "database.v", False)
     base, patched = read_netlists([base_source, ("patched", arguments.patched, True)], work)
     print(f"Netlists read: base {len(base.cells)} cells, patched {len(patched.cells)} cells", flush=True)
+    aligned = align_registers(start, base) + align_registers(base, patched)
+    for label, old, new in aligned:
+        print(f"{label} netlist: register {old} takes the name {new}, which the merged group keeps in the database")
 
     # The base netlist must be the database's, buffers aside, register by register and endpoint by endpoint.
     base_signature = Signatures(base)
@@ -2195,14 +2471,30 @@ def run_apply(arguments):
         raise EcoError(f"registers of the base netlist and the database differ ({len(difference)}): {difference[:10]}")
     base_data, _ = base.endpoints()
     start_data, _ = start.endpoints()
-    disagree = [key for key, bit in base_data.items()
-                if key not in start_data or base_signature(bit) != start_signature(start_data[key])]
+    missing = [key for key in base_data if key not in start_data]
+    if missing:
+        raise EcoError(f"the database lacks {len(missing)} endpoints of the base netlist: {missing[:10]}")
+    disagree = [key for key, bit in base_data.items() if base_signature(bit) != start_signature(start_data[key])]
+
+    # After an earlier ECO the database's mended cones differ from that ECO's synthesis in structure. They must
+    # still have its function, and the database's own netlist becomes the base.
     if disagree:
-        raise EcoError(f"the base netlist disagrees with the database at {len(disagree)} endpoints: {disagree[:10]}")
-    print(f"Base netlist matches the database at {len(base_data)} endpoints", flush=True)
+        proved = prove_pairs(start, base, [(base_data[key], start_data[key]) for key in disagree], work / "base")
+        failed = [key for key, equal in zip(disagree, proved) if not equal]
+        if failed:
+            raise EcoError(f"the base netlist disagrees with the database at {len(failed)} endpoints: {failed[:10]}")
+        print(f"Base netlist matches the database at {len(base_data)} endpoints, {len(disagree)} of them in function "
+              f"only (proved); the database's own netlist is the base", flush=True)
+        write_netlist(design, work / "database.v")
+        base, = read_netlists([("database", work / "database.v", False)], work)
+        aligned += align_registers(base, patched)
+        base_signature = Signatures(base)
+    else:
+        print(f"Base netlist matches the database at {len(base_data)} endpoints", flush=True)
 
     eco = Eco(arguments, design, base, patched, start)
     eco.base_signature = base_signature
+    eco.aligned = aligned
     eco.clock_touched = set()
     eco.read_chains()
     eco.compare()
@@ -2263,6 +2555,8 @@ def run_equiv(arguments):
     write_netlist(design, netlist_file)
     base, patched, result = read_netlists([("base", arguments.base, True), ("patched", arguments.patched, True),
                                            ("result", netlist_file, False)], work)
+    align_registers(result, base)
+    align_registers(result, patched)
 
     base_signature = Signatures(base)
     patched_signature = Signatures(patched)

@@ -50,7 +50,7 @@ diff -ruN a/model/pab_model.py b/model/pab_model.py
      )
  
  
-@@ -287,5 +297,92 @@
+@@ -287,5 +297,95 @@
      return result, records
  
  
@@ -61,13 +61,16 @@ diff -ruN a/model/pab_model.py b/model/pab_model.py
 +
 +
 +# The hardware compares bit-serially. Each lane's out_peak and out_next rotate toward bit 0 on every lane clock
-+# edge after the load, and stand rotated by 11 places in the cycle in which the fit takes the record (bit 0 of
-+# the compare). In cycle s, lane bit 21 of out_next holds next's bit s and lane bit 19 of out_peak holds peak's
-+# bit s - 2, both modulo 32, so the compare masks the bits that have wrapped around.
++# edge after the load, and stand rotated by 11 places in the cycle in which the fit takes the record. Both
++# lanes' records are compared in step from the cycle in which lane 0's is taken (bit 0 of the compare), when
++# lane 1's, taken 8 cycles later, stand rotated by 3. In cycle s, lane 0's bits 21 and 19 and lane 1's bits 29
++# and 27 hold next's bit s and peak's bit s - 2, both modulo 32, so the compare masks the bits that have wrapped
++# around.
 +
 +LANE_ROTATION = 11
-+NEXT_TAP = 21
-+PEAK_TAP = 19
++COMPARE_ROTATION = (11, 3)
++NEXT_TAP = (21, 29)
++PEAK_TAP = (19, 27)
 +COMPARE_BITS = 38
 +LOG_LOW_BIT = 5
 +
@@ -87,13 +90,13 @@ diff -ruN a/model/pab_model.py b/model/pab_model.py
 +    return (lane_peak >> LOG_LOW_BIT) & 0xFFFF, (lane_next >> LOG_LOW_BIT) & 0xFFFF
 +
 +
-+def serial_accepted(peak, next_highest, ratio, masked=True):
++def serial_accepted(peak, next_highest, ratio, masked=True, lane=0):
 +    line = [0] * 7
 +    carry = 0
 +    greater = 0
 +    for step in range(COMPARE_BITS):
-+        next_bit = bit(rotate_right(next_highest, LANE_ROTATION + step), NEXT_TAP)
-+        peak_bit = bit(rotate_right(peak, LANE_ROTATION + step), PEAK_TAP)
++        next_bit = bit(rotate_right(next_highest, COMPARE_ROTATION[lane] + step), NEXT_TAP[lane])
++        peak_bit = bit(rotate_right(peak, COMPARE_ROTATION[lane] + step), PEAK_TAP[lane])
 +        if masked:
 +            next_bit &= int(step <= 31)
 +            peak_bit &= int(2 <= step <= 33)
@@ -146,7 +149,7 @@ diff -ruN a/model/pab_model.py b/model/pab_model.py
 diff -ruN a/tests/test_model_eco1.py b/tests/test_model_eco1.py
 --- a/tests/test_model_eco1.py
 +++ b/tests/test_model_eco1.py
-@@ -0,0 +1,226 @@
+@@ -0,0 +1,230 @@
 +"""Tests of the reference model's peak qualification (revision pab_eco1)."""
 +
 +import sys
@@ -218,38 +221,42 @@ diff -ruN a/tests/test_model_eco1.py b/tests/test_model_eco1.py
 +
 +# Serial compare as the hardware runs it
 +
-+def test_serial_compare_matches_on_small_operands():
++@pytest.mark.parametrize("lane", [0, 1])
++def test_serial_compare_matches_on_small_operands(lane):
 +    for ratio in range(4):
 +        for peak in range(72):
 +            for next_highest in range(72):
 +                expected = 4 * peak > pm.RATIO_WEIGHTS[ratio] * next_highest
-+                assert pm.serial_accepted(peak, next_highest, ratio) == expected, (peak, next_highest, ratio)
++                assert pm.serial_accepted(peak, next_highest, ratio, lane=lane) == expected, (peak, next_highest, ratio)
 +
 +
-+def test_serial_compare_matches_near_the_threshold():
-+    rng = np.random.default_rng(38)
++@pytest.mark.parametrize("lane", [0, 1])
++def test_serial_compare_matches_near_the_threshold(lane):
++    rng = np.random.default_rng(38 + lane)
 +    top = (1 << 32) - 1
 +    for _ in range(4000):
 +        ratio = int(rng.integers(4))
 +        peak = int(rng.integers(1 << 32))
 +        next_highest = min(top, max(0, 4 * peak // pm.RATIO_WEIGHTS[ratio] + int(rng.integers(-2, 3))))
 +        expected = 4 * peak > pm.RATIO_WEIGHTS[ratio] * next_highest
-+        assert pm.serial_accepted(peak, next_highest, ratio) == expected, (peak, next_highest, ratio)
++        assert pm.serial_accepted(peak, next_highest, ratio, lane=lane) == expected, (peak, next_highest, ratio)
 +
 +
-+def test_serial_compare_full_width():
++@pytest.mark.parametrize("lane", [0, 1])
++def test_serial_compare_full_width(lane):
 +    top = (1 << 32) - 1
 +    for peak, next_highest in [(top, top // 16), (top, top // 16 + 1), (top, top), (top, 0), (0, top),
 +                               (1 << 31, 1 << 27), ((1 << 31) + 1, 1 << 27)]:
 +        for ratio in range(4):
 +            expected = 4 * peak > pm.RATIO_WEIGHTS[ratio] * next_highest
-+            assert pm.serial_accepted(peak, next_highest, ratio) == expected, (peak, next_highest, ratio)
++            assert pm.serial_accepted(peak, next_highest, ratio, lane=lane) == expected, (peak, next_highest, ratio)
 +
 +
-+def test_wrapped_bits_need_the_masks():
++@pytest.mark.parametrize("lane", [0, 1])
++def test_wrapped_bits_need_the_masks(lane):
 +    # Without the masks next's bits 0 and 1 come round again as bits 36 and 37 of 16*next
-+    assert pm.serial_accepted(16, 3, 0)
-+    assert not pm.serial_accepted(16, 3, 0, masked=False)
++    assert pm.serial_accepted(16, 3, 0, lane=lane)
++    assert not pm.serial_accepted(16, 3, 0, masked=False, lane=lane)
 +
 +
 +def test_log_fields_from_rotated_registers():

@@ -1,11 +1,10 @@
 diff -ruN a/rtl/files.f b/rtl/files.f
 --- a/rtl/files.f
 +++ b/rtl/files.f
-@@ -18,6 +18,8 @@
+@@ -18,6 +18,7 @@
  rtl/pab_lane.sv
  rtl/pab_engine.sv
  rtl/pab_peak_log.sv
-+rtl/pab_peak_compare.sv
 +rtl/pab_peak_qualify.sv
  rtl/pab_fit.sv
  rtl/pab_regs.sv
@@ -17,7 +16,7 @@ diff -ruN a/rtl/pab.sv b/rtl/pab.sv
    logic [31:0]                     lane1_peak;
    logic [31:0]                     lane1_next;
    logic                            lane1_flat;
-+  logic [1:0]                      compare_busy;
++  logic                            compare_busy;
  
    // Fit and registers
    logic         result_event;
@@ -25,11 +24,22 @@ diff -ruN a/rtl/pab.sv b/rtl/pab.sv
      .tag          (lane_tag),
      .bin          (lane_bin),
      .symbol       (lane_symbol),
-+    .compare_busy (compare_busy[LANES-1:0]),
++    .compare_busy ({LANES{compare_busy}}),
      .record_valid (record_valid),
      .record_tag   (record_tag),
      .record_delay (record_delay),
-@@ -311,7 +313,9 @@
+@@ -295,7 +297,9 @@
+   end
+ 
+   // Fit and peak log
+-  pab_fit u_fit (
++  pab_fit #(
++    .LANES (LANES)
++  ) u_fit (
+     .clk          (core_clk),
+     .rst          (core_rst),
+     .scan_en      (scan_en),
+@@ -311,7 +315,9 @@
      .lane1_peak   (lane1_peak),
      .lane1_next   (lane1_next),
      .lane1_flat   (lane1_flat),
@@ -61,30 +71,41 @@ diff -ruN a/rtl/pab_engine.sv b/rtl/pab_engine.sv
 diff -ruN a/rtl/pab_fit.sv b/rtl/pab_fit.sv
 --- a/rtl/pab_fit.sv
 +++ b/rtl/pab_fit.sv
-@@ -21,8 +21,10 @@
+@@ -3,7 +3,9 @@
+ // polarization in the block. After the last record of both polarizations a
+ // four-stage pipeline scales the sums into intercepts, skew and slopes and
+ // loads the result register.
+-module pab_fit (
++module pab_fit #(
++  parameter int LANES = 2
++) (
+   input  logic         clk,
+   input  logic         rst,
+   input  logic         scan_en,
+@@ -21,8 +23,10 @@
    input  logic [31:0]  lane1_peak,
    input  logic [31:0]  lane1_next,
    input  logic         lane1_flat,
-+  output logic [1:0]   compare_busy,
++  output logic         compare_busy,
  
    input  logic         loss_event,
 +  input  logic [1:0]   ratio,
  
    // Result beat
    output logic         result_valid,
-@@ -96,6 +98,11 @@
+@@ -96,6 +100,11 @@
    logic [119:0]       result_fields;
    logic               loss_pending;
  
 +  // Peak qualification
 +  logic [1:0]         reject;
 +  logic [1:0]         result_reject;
-+  logic [1:0]         last_ready;
 +
++  (* keep *) logic fit_active;
    logic enable;
    logic gated_clk;
  
-@@ -115,8 +122,10 @@
+@@ -115,8 +124,10 @@
      assign in_flat[p] = from_lane0 ? lane0_flat : lane1_flat;
  
      // Log entry 16*k + block%16
@@ -96,12 +117,15 @@ diff -ruN a/rtl/pab_fit.sv b/rtl/pab_fit.sv
                                  in_tag[p][BLOCK_LSB +: 12], in_delay[p]};
    end
  
-@@ -133,10 +142,32 @@
+@@ -133,10 +144,36 @@
      .log_rdata   (log_rdata)
    );
  
-+  // Peak qualification, reading peak at lane bit 19 and next at lane bit 21
-+  pab_peak_qualify u_qualify (
++  // Peak qualification, reading lane 0 at bits 19 and 21 and lane 1 at bits
++  // 27 and 29, where both hold the bits of the current step
++  pab_peak_qualify #(
++    .LANES (LANES)
++  ) u_qualify (
 +    .clk                (gated_clk),
 +    .rst                (rst),
 +    .ratio              (ratio),
@@ -109,37 +133,31 @@ diff -ruN a/rtl/pab_fit.sv b/rtl/pab_fit.sv
 +    .lane0_polarization (lane0_tag[POL]),
 +    .lane0_peak_bit     (lane0_peak[19]),
 +    .lane0_next_bit     (lane0_next[21]),
-+    .lane1_valid        (lane1_valid),
 +    .lane1_polarization (lane1_tag[POL]),
-+    .lane1_peak_bit     (lane1_peak[19]),
-+    .lane1_next_bit     (lane1_next[21]),
++    .lane1_peak_bit     (lane1_peak[27]),
++    .lane1_next_bit     (lane1_next[29]),
 +    .first_record       (in_valid & {in_tag[1][FIRST], in_tag[0][FIRST]}),
 +    .result_load        (form_valid[2]),
-+    .last_record        (diff_valid & diff_last),
 +    .compare_busy       (compare_busy),
 +    .reject             (reject),
-+    .result_reject      (result_reject),
-+    .last_ready         (last_ready)
++    .result_reject      (result_reject)
 +  );
 +
    // Clock gate
-   assign form_go = done == 2'b11;
-   assign enable = rst || lane0_valid || lane1_valid || record_valid != 2'b00 || diff_valid != 2'b00 || form_go ||
+-  assign form_go = done == 2'b11;
+-  assign enable = rst || lane0_valid || lane1_valid || record_valid != 2'b00 || diff_valid != 2'b00 || form_go ||
 -                  form_valid != 3'b000 || result_valid;
-+                  form_valid != 3'b000 || result_valid || compare_busy != 2'b00;
++  // The result waits for the compares of the block's last records. The fit's
++  // own activity stays a net of its own, so that the compares join the enable
++  // through one gate in front of the clock gate.
++  assign form_go = done == 2'b11 && !compare_busy;
++  assign fit_active = rst || lane0_valid || lane1_valid || record_valid != 2'b00 || diff_valid != 2'b00 ||
++                      done == 2'b11 || form_valid != 3'b000 || result_valid;
++  assign enable = fit_active || compare_busy;
  
    pab_clock_gate u_clock_gate (
      .clk       (clk),
-@@ -220,7 +251,7 @@
-     if (rst) begin
-       done <= 2'b00;
-     end else begin
--      done <= (done & {2{!form_go}}) | (diff_valid & diff_last);
-+      done <= (done & {2{!form_go}}) | last_ready;
-     end
-   end
- 
-@@ -292,9 +323,22 @@
+@@ -292,9 +329,22 @@
      end else if (form_valid[2]) begin
        result_fields <= {loss_pending || loss_event, flat_any[1], flat_any[0], header_set, header_start,
                          header_block, slope[1], slope[0], skew, intercept[1], intercept[0]};
@@ -174,16 +192,29 @@ diff -ruN a/rtl/pab_lane.sv b/rtl/pab_lane.sv
    output logic                 out_valid,
    output logic [TAG_WIDTH-1:0] out_tag,
    output logic [15:0]          out_delay,
-@@ -72,7 +73,7 @@
+@@ -27,6 +28,7 @@
+ 
+   logic                 lane_clk;
+   logic                 gate_enable;
++  (* keep *) logic      lane_active;
+ 
+   logic                 advance;
+   logic [31:0]          bin;
+@@ -70,9 +72,12 @@
+   logic                 record_start;
+ 
    // Clock gate
-   assign gate_enable = rst || in_advance || advance || derotated_valid || (|stage_valid)
+-  assign gate_enable = rst || in_advance || advance || derotated_valid || (|stage_valid)
++  // The lane's own activity stays a net of its own, so that the fit's compare
++  // joins the enable through one gate in front of the clock gate.
++  assign lane_active = rst || in_advance || advance || derotated_valid || (|stage_valid)
                         || first_twiddle_active || second_twiddle_active || magnitude_active
--                       || search_active || divider_active;
-+                       || search_active || divider_active || in_compare;
+                        || search_active || divider_active;
++  assign gate_enable = lane_active || in_compare;
  
    pab_clock_gate u_gate (
      .clk       (clk),
-@@ -274,6 +275,8 @@
+@@ -274,6 +279,8 @@
  
    // Record
    // Flush frames and the partial frame after a reset leave no record.
@@ -192,7 +223,7 @@ diff -ruN a/rtl/pab_lane.sv b/rtl/pab_lane.sv
    assign record_start = search_close && search_real;
  
    always_ff @(posedge lane_clk) begin
-@@ -281,6 +284,9 @@
+@@ -281,6 +288,9 @@
        out_tag <= search_tag;
        out_peak <= peak;
        out_next <= next;
@@ -202,103 +233,20 @@ diff -ruN a/rtl/pab_lane.sv b/rtl/pab_lane.sv
      end
    end
  
-diff -ruN a/rtl/pab_peak_compare.sv b/rtl/pab_peak_compare.sv
---- a/rtl/pab_peak_compare.sv
-+++ b/rtl/pab_peak_compare.sv
-@@ -0,0 +1,82 @@
-+// Serial ratio compare of one lane's record. The lane rotates its peak and
-+// next toward bit 0, so s cycles after the record is taken next_bit carries
-+// next bit s and peak_bit carries peak bit s - 2, which is bit s of 4*peak.
-+// Each cycle handles one bit of 4*peak and of the selected multiple of next,
-+// from bit 0 to bit 37, and the record is rejected when 4*peak is not greater
-+// after the last bit.
-+module pab_peak_compare (
-+  input  logic       clk,
-+  input  logic       rst,
-+  input  logic       start,
-+  input  logic [2:0] multiple,
-+  input  logic       peak_bit,
-+  input  logic       next_bit,
-+  output logic       busy,
-+  output logic       running,
-+  output logic       reject
-+);
-+
-+  logic       active;
-+  logic [5:0] count;
-+  logic       last;
-+
-+  logic       next_in;
-+  logic [5:0] next_delay;
-+  logic       quad_peak;
-+
-+  logic       term_high;
-+  logic       term_middle;
-+  logic       term_low;
-+  logic [1:0] carry;
-+  logic [2:0] total;
-+  logic       product;
-+  logic       greater;
-+  logic       greater_next;
-+
-+  // Bit counter
-+  assign active = start || busy;
-+  assign last = count[5] && count[2] && count[0];
-+  assign running = active && !last;
-+
-+  always_ff @(posedge clk) begin
-+    if (rst || !active || last) begin
-+      busy <= 1'b0;
-+      count <= 6'd0;
-+    end else begin
-+      busy <= 1'b1;
-+      count <= count + 6'd1;
-+    end
-+  end
-+
-+  // Operand bits
-+  // The lane registers wrap, so next reads as 0 from bit 32 and 4*peak below
-+  // bit 2 and from bit 34. Outside a compare next reads as 0 as well, which
-+  // leaves the delay line clear for the next record.
-+  assign next_in = next_bit && active && !count[5];
-+  assign quad_peak = peak_bit && count >= 6'd2 && count <= 6'd33;
-+
-+  always_ff @(posedge clk) begin
-+    next_delay <= {next_delay[4:0], next_in};
-+  end
-+
-+  // Multiple of next: 16n, or by select 16n + 8n + n, 32n + 4n or 64n
-+  assign term_high = multiple[2] ? next_delay[5] : multiple[1] ? next_delay[4] : next_delay[3];
-+  assign term_middle = (multiple[0] && next_delay[2]) || (multiple[1] && next_delay[1]);
-+  assign term_low = multiple[0] && next_in;
-+
-+  // Sum bit and carry. The carry out of bit 37 is always 0, and between
-+  // compares the carry is held clear.
-+  assign total = 3'(term_high) + 3'(term_middle) + 3'(term_low) + 3'(carry);
-+  assign product = total[0];
-+
-+  // Compare, the highest differing bit decides
-+  assign greater_next = (quad_peak != product) ? quad_peak : (greater && busy);
-+
-+  always_ff @(posedge clk) begin
-+    carry <= active ? total[2:1] : 2'd0;
-+    greater <= greater_next;
-+  end
-+
-+  assign reject = busy && last && !greater_next;
-+
-+endmodule
 diff -ruN a/rtl/pab_peak_qualify.sv b/rtl/pab_peak_qualify.sv
 --- a/rtl/pab_peak_qualify.sv
 +++ b/rtl/pab_peak_qualify.sv
-@@ -0,0 +1,119 @@
-+// Peak qualification in the fit. Each lane's record goes through its own
-+// serial compare against the ratio copied at the block's first record, and a
-+// polarization is rejected for the block when any of its records fails. The
-+// flags clear at the polarization's first record and are kept in the result
-+// register with the beat. A polarization's last record is passed on to the
-+// result pipeline only once both compares have ended.
-+module pab_peak_qualify (
+@@ -0,0 +1,159 @@
++// Peak qualification in the fit. Lane 1 delivers its record 8 cycles after
++// lane 0 but holds it from 4 cycles before lane 0's, so both records are
++// compared in step, one bit per cycle from lane 0's record on, against the
++// ratio copied at the block's first record. A polarization is rejected for
++// the block when any of its records fails. The flags clear at the
++// polarization's first record and are kept in the result register with the
++// beat.
++module pab_peak_qualify #(
++  parameter int LANES = 2
++) (
 +  input  logic       clk,
 +  input  logic       rst,
 +  input  logic [1:0] ratio,
@@ -308,7 +256,6 @@ diff -ruN a/rtl/pab_peak_qualify.sv b/rtl/pab_peak_qualify.sv
 +  input  logic       lane0_polarization,
 +  input  logic       lane0_peak_bit,
 +  input  logic       lane0_next_bit,
-+  input  logic       lane1_valid,
 +  input  logic       lane1_polarization,
 +  input  logic       lane1_peak_bit,
 +  input  logic       lane1_next_bit,
@@ -316,67 +263,119 @@ diff -ruN a/rtl/pab_peak_qualify.sv b/rtl/pab_peak_qualify.sv
 +  // First record of each polarization, index 0 for X and 1 for Y
 +  input  logic [1:0] first_record,
 +  input  logic       result_load,
-+  input  logic [1:0] last_record,
 +
-+  output logic [1:0] compare_busy,
++  output logic       compare_busy,
 +  output logic [1:0] reject,
-+  output logic [1:0] result_reject,
-+  output logic [1:0] last_ready
++  output logic [1:0] result_reject
 +);
 +
-+  logic [2:0] ratio_multiple;
 +  logic [2:0] multiple;
-+  logic [2:0] first_multiple;
++  logic       active;
++  logic [5:0] count;
++  logic       last;
++  logic       next_window;
++  logic       peak_window;
++  logic [1:0] peak_bit;
++  logic [1:0] next_bit;
++  logic [1:0] polarization;
 +  logic [1:0] lane_reject;
-+  logic [1:0] running;
-+  logic       compares_done;
-+  logic [1:0] last_pending;
 +  logic [1:0] failed;
 +
-+  // Ratio of the block, as selects of 25n, 36n and 64n against 4*peak
-+  assign ratio_multiple = {ratio == 2'd3, ratio == 2'd2, ratio == 2'd1};
-+
++  // Ratio of the block, as selects of 25n, 36n and 64n against 4*peak. Bit 0
++  // of a compare does not depend on the ratio, so the first record's compare
++  // reads the copy from bit 1 on.
 +  always_ff @(posedge clk) begin
 +    if (first_record[0]) begin
-+      multiple <= ratio_multiple;
++      multiple <= {ratio == 2'd3, ratio == 2'd2, ratio == 2'd1};
 +    end
 +  end
 +
++  // Bit counter, from lane 0's record
++  assign active = lane0_valid || compare_busy;
++  assign last = count[5] && count[2] && count[0];
++
++  always_ff @(posedge clk) begin
++    if (rst || !active || last) begin
++      compare_busy <= 1'b0;
++      count <= 6'd0;
++    end else begin
++      compare_busy <= 1'b1;
++      count <= count + 6'd1;
++    end
++  end
++
++  // Operand windows
++  // The lane registers wrap, so next reads as 0 from bit 32 and 4*peak below
++  // bit 2 and from bit 34. Outside its window next reads as 0 as well, which
++  // leaves the delay lines clear for the next records.
++  assign next_window = active && !count[5];
++  assign peak_window = count >= 6'd2 && count <= 6'd33;
++
++  assign peak_bit = {lane1_peak_bit, lane0_peak_bit};
++  assign next_bit = {lane1_next_bit, lane0_next_bit};
++  assign polarization = {lane1_polarization, lane0_polarization};
++
 +  // Compares
-+  // The copy loads at the edge that ends the first X record's bit 0, so that
-+  // record's compare takes the ratio from the register being copied.
-+  assign first_multiple = first_record[0] ? ratio_multiple : multiple;
++  for (genvar lane = 0; lane < 2; lane++) begin : g_compare
++    logic       next_in;
++    logic       quad_peak;
++    logic [5:0] next_delay;
++    logic [5:0] next_stage;
++    logic       term_high;
++    logic       term_middle;
++    logic       term_low;
++    logic       partial_sum;
++    logic       partial_carry;
++    logic       product;
++    logic       product_carry;
++    logic [1:0] carry;
++    logic       greater;
++    logic       greater_next;
 +
-+  pab_peak_compare u_compare0 (
-+    .clk      (clk),
-+    .rst      (rst),
-+    .start    (lane0_valid),
-+    .multiple (first_multiple),
-+    .peak_bit (lane0_peak_bit),
-+    .next_bit (lane0_next_bit),
-+    .busy     (compare_busy[0]),
-+    .running  (running[0]),
-+    .reject   (lane_reject[0])
-+  );
++    assign next_in = next_bit[lane] && next_window;
++    assign quad_peak = peak_bit[lane] && peak_window;
 +
-+  pab_peak_compare u_compare1 (
-+    .clk      (clk),
-+    .rst      (rst),
-+    .start    (lane1_valid),
-+    .multiple (multiple),
-+    .peak_bit (lane1_peak_bit),
-+    .next_bit (lane1_next_bit),
-+    .busy     (compare_busy[1]),
-+    .running  (running[1]),
-+    .reject   (lane_reject[1])
-+  );
++    // Delay line of next, stage j holding next's bit s - j - 1. Odd stages
++    // hold the bit inverted, so every flop takes the inverted output of the
++    // one before it without an inverter.
++    always_ff @(posedge clk) begin
++      next_delay <= ~{next_delay[4:0], ~next_in};
++    end
++
++    for (genvar stage = 0; stage < 6; stage++) begin : g_stage
++      assign next_stage[stage] = (stage % 2 == 1) ? ~next_delay[stage] : next_delay[stage];
++    end
++
++    // Multiple of next: 16n, or by select 16n + 8n + n, 32n + 4n or 64n
++    assign term_high = multiple[2] ? next_stage[5] : multiple[1] ? next_stage[4] : next_stage[3];
++    assign term_middle = (multiple[0] && next_stage[2]) || (multiple[1] && next_stage[1]);
++    assign term_low = multiple[0] && next_in;
++
++    // Two full adders take the three terms and the two carries of the bit
++    // before. The carries out of bit 37 are always 0, and between compares
++    // they are held clear.
++    assign partial_sum = term_high ^ term_middle ^ term_low;
++    assign partial_carry = (term_high && term_middle) || (term_high && term_low) || (term_middle && term_low);
++    assign product = partial_sum ^ carry[0] ^ carry[1];
++    assign product_carry = (partial_sum && carry[0]) || (partial_sum && carry[1]) || (carry[0] && carry[1]);
++
++    // Compare, the highest differing bit decides
++    assign greater_next = (quad_peak != product) ? quad_peak : (greater && compare_busy);
++
++    always_ff @(posedge clk) begin
++      carry <= active ? {partial_carry, product_carry} : 2'd0;
++      greater <= greater_next;
++    end
++
++    assign lane_reject[lane] = last && !greater_next;
++  end
 +
 +  // Reject flags by polarization
-+  // The lane's tag stays in place until the compare has ended, so the
-+  // polarization is read at the last bit.
++  // The lanes' tags stay in place until the compares have ended, so the
++  // polarization is read at the last bit. At one lane lane 1 has no record.
 +  for (genvar p = 0; p < 2; p++) begin : g_flag
-+    assign failed[p] = (lane_reject[0] && lane0_polarization == 1'(p)) ||
-+                       (lane_reject[1] && lane1_polarization == 1'(p));
++    assign failed[p] = (lane_reject[0] && polarization[0] == 1'(p)) ||
++                       ((LANES > 1) && lane_reject[1] && polarization[1] == 1'(p));
 +
 +    always_ff @(posedge clk) begin
 +      if (first_record[p]) begin
@@ -386,20 +385,6 @@ diff -ruN a/rtl/pab_peak_qualify.sv b/rtl/pab_peak_qualify.sv
 +      end
 +    end
 +  end
-+
-+  // Last records wait until both compares have ended, so the result
-+  // pipeline starts after the edge that ends the last compare
-+  assign compares_done = running == 2'b00;
-+
-+  always_ff @(posedge clk) begin
-+    if (rst) begin
-+      last_pending <= 2'b00;
-+    end else begin
-+      last_pending <= (last_pending | last_record) & {2{!compares_done}};
-+    end
-+  end
-+
-+  assign last_ready = (last_pending | last_record) & {2{compares_done}};
 +
 +  // Flags of the result beat
 +  always_ff @(posedge clk) begin

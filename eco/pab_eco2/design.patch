@@ -1,3 +1,4 @@
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -11,6 +11,7 @@
@@ -8,15 +9,15 @@
      "rtl/pab_scheduler.sv",
      "rtl/pab_derotate.sv",
      "rtl/pab_ifft_stage.sv",
-@@ -23,6 +24,7 @@
+@@ -22,6 +23,7 @@
+     "rtl/pab_engine.sv",
      "rtl/pab_peak_log.sv",
-     "rtl/pab_peak_compare.sv",
      "rtl/pab_peak_qualify.sv",
-+    "rtl/pab_reference_valid.sv",
++    "rtl/pab_reference_keep.sv",
      "rtl/pab_fit.sv",
      "rtl/pab_regs.sv",
      "rtl/pab_apb_bridge.sv",
-@@ -80,7 +82,10 @@
+@@ -79,7 +81,10 @@
        "+test=review",
        "+test=eco1_ratio",
        "+test=eco1_hold",

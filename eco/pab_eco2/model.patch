@@ -34,7 +34,7 @@ diff -ruN a/model/pab_model.py b/model/pab_model.py
  
      return BlockResult(
          intercept_x=intercept_x,
-@@ -377,12 +379,76 @@
+@@ -380,12 +382,76 @@
  class FitState:
      def __init__(self):
          self.last = RESET_RESULT

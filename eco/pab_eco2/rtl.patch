@@ -9,11 +9,11 @@ diff -ruN a/rtl/files.f b/rtl/files.f
  rtl/pab_scheduler.sv
  rtl/pab_derotate.sv
  rtl/pab_ifft_stage.sv
-@@ -20,6 +21,7 @@
+@@ -19,6 +20,7 @@
+ rtl/pab_engine.sv
  rtl/pab_peak_log.sv
- rtl/pab_peak_compare.sv
  rtl/pab_peak_qualify.sv
-+rtl/pab_reference_valid.sv
++rtl/pab_reference_keep.sv
  rtl/pab_fit.sv
  rtl/pab_regs.sv
  rtl/pab_apb_bridge.sv
@@ -36,7 +36,7 @@ diff -ruN a/rtl/pab.sv b/rtl/pab.sv
      .pilot_req      (pilot_req),
      .pilot_slot     (pilot_slot),
      .pilot_read_set (pilot_read_set),
-@@ -316,6 +318,7 @@
+@@ -318,6 +320,7 @@
      .compare_busy (compare_busy),
      .loss_event   (loss_event),
      .ratio        (ratio),
@@ -47,7 +47,7 @@ diff -ruN a/rtl/pab.sv b/rtl/pab.sv
 diff -ruN a/rtl/pab_fit.sv b/rtl/pab_fit.sv
 --- a/rtl/pab_fit.sv
 +++ b/rtl/pab_fit.sv
-@@ -25,6 +25,7 @@
+@@ -27,6 +27,7 @@
  
    input  logic         loss_event,
    input  logic [1:0]   ratio,
@@ -55,75 +55,77 @@ diff -ruN a/rtl/pab_fit.sv b/rtl/pab_fit.sv
  
    // Result beat
    output logic         result_valid,
-@@ -102,6 +103,7 @@
+@@ -103,6 +104,8 @@
+   // Peak qualification
    logic [1:0]         reject;
    logic [1:0]         result_reject;
-   logic [1:0]         last_ready;
++  logic [1:0][15:0]   reference_source;
 +  logic [1:0]         unreferenced;
  
+   (* keep *) logic fit_active;
    logic enable;
-   logic gated_clk;
-@@ -156,6 +158,7 @@
-     .lane1_peak_bit     (lane1_peak[19]),
-     .lane1_next_bit     (lane1_next[21]),
+@@ -160,12 +163,27 @@
+     .lane1_peak_bit     (lane1_peak[27]),
+     .lane1_next_bit     (lane1_next[29]),
      .first_record       (in_valid & {in_tag[1][FIRST], in_tag[0][FIRST]}),
 +    .unreferenced       (unreferenced),
      .result_load        (form_valid[2]),
-     .last_record        (diff_valid & diff_last),
      .compare_busy       (compare_busy),
-@@ -164,6 +167,15 @@
-     .last_ready         (last_ready)
+     .reject             (reject),
+     .result_reject      (result_reject)
    );
  
-+  pab_reference_valid u_reference_valid (
++  // Reference of a block that keeps the last reported intercept
++  pab_reference_keep u_reference_keep (
 +    .clk            (gated_clk),
 +    .rst            (rst),
 +    .keep_reference (keep_reference),
 +    .result_load    (form_valid[2]),
 +    .reject         (reject),
++    .first_record   (in_valid & {in_tag[1][FIRST], in_tag[0][FIRST]}),
++    .first_delay    ({in_delay[1], in_delay[0]}),
++    .reported       (result_fields[31:0]),
++    .reference      (reference_source),
 +    .unreferenced   (unreferenced)
 +  );
 +
    // Clock gate
-   assign form_go = done == 2'b11;
-   assign enable = rst || lane0_valid || lane1_valid || record_valid != 2'b00 || diff_valid != 2'b00 || form_go ||
-@@ -191,8 +203,9 @@
-       record_last[p] <= in_tag[p][LAST];
+   // The result waits for the compares of the block's last records. The fit's
+   // own activity stays a net of its own, so that the compares join the enable
+@@ -198,7 +216,7 @@
        record_k[p] <= in_tag[p][K_LSB +: 4];
        record_delay[p] <= in_delay[p];
-+      // A block that keeps the reference takes the last reported intercept
        if (in_valid[p] && in_tag[p][FIRST]) begin
 -        reference[p] <= in_delay[p];
-+        reference[p] <= keep_reference ? result_fields[16*p +: 16] : in_delay[p];
++        reference[p] <= reference_source[p];
        end
        if (in_valid[p]) begin
          flat_any[p] <= in_flat[p] || (flat_any[p] && !in_tag[p][FIRST]);
 diff -ruN a/rtl/pab_peak_qualify.sv b/rtl/pab_peak_qualify.sv
 --- a/rtl/pab_peak_qualify.sv
 +++ b/rtl/pab_peak_qualify.sv
-@@ -1,9 +1,10 @@
- // Peak qualification in the fit. Each lane's record goes through its own
- // serial compare against the ratio copied at the block's first record, and a
- // polarization is rejected for the block when any of its records fails. The
--// flags clear at the polarization's first record and are kept in the result
--// register with the beat. A polarization's last record is passed on to the
--// result pipeline only once both compares have ended.
-+// flags start at the polarization's first record, set there only when the
-+// block has no reference, and are kept in the result register with the beat.
-+// A polarization's last record is passed on to the result pipeline only
-+// once both compares have ended.
- module pab_peak_qualify (
-   input  logic       clk,
-   input  logic       rst,
-@@ -21,6 +22,7 @@
+@@ -2,9 +2,9 @@
+ // lane 0 but holds it from 4 cycles before lane 0's, so both records are
+ // compared in step, one bit per cycle from lane 0's record on, against the
+ // ratio copied at the block's first record. A polarization is rejected for
+-// the block when any of its records fails. The flags clear at the
+-// polarization's first record and are kept in the result register with the
+-// beat.
++// the block when any of its records fails. The flags start at the
++// polarization's first record, set there only when the block has no
++// reference, and are kept in the result register with the beat.
+ module pab_peak_qualify #(
+   parameter int LANES = 2
+ ) (
+@@ -23,6 +23,7 @@
  
    // First record of each polarization, index 0 for X and 1 for Y
    input  logic [1:0] first_record,
 +  input  logic [1:0] unreferenced,
    input  logic       result_load,
-   input  logic [1:0] last_record,
  
-@@ -86,7 +88,7 @@
+   output logic       compare_busy,
+@@ -140,7 +141,7 @@
  
      always_ff @(posedge clk) begin
        if (first_record[p]) begin
@@ -132,23 +134,29 @@ diff -ruN a/rtl/pab_peak_qualify.sv b/rtl/pab_peak_qualify.sv
        end else if (failed[p]) begin
          reject[p] <= 1'b1;
        end
-diff -ruN a/rtl/pab_reference_valid.sv b/rtl/pab_reference_valid.sv
---- a/rtl/pab_reference_valid.sv
-+++ b/rtl/pab_reference_valid.sv
-@@ -0,0 +1,25 @@
-+// Reference-valid flags of the fit, one per polarization
-+module pab_reference_valid (
-+  input  logic       clk,
-+  input  logic       rst,
-+  input  logic       keep_reference,
-+  input  logic       result_load,
-+  input  logic [1:0] reject,
-+  output logic [1:0] unreferenced
+diff -ruN a/rtl/pab_reference_keep.sv b/rtl/pab_reference_keep.sv
+--- a/rtl/pab_reference_keep.sv
++++ b/rtl/pab_reference_keep.sv
+@@ -0,0 +1,31 @@
++// Kept reference of the fit. Each polarization's reference-valid flag is set
++// once the result register holds an intercept of it. A block that keeps the
++// reference takes the last reported intercept, and its first record of a
++// polarization without a valid one is unreferenced.
++module pab_reference_keep (
++  input  logic             clk,
++  input  logic             rst,
++  input  logic             keep_reference,
++  input  logic             result_load,
++  input  logic [1:0]       reject,
++  input  logic [1:0]       first_record,
++  input  logic [1:0][15:0] first_delay,
++  input  logic [1:0][15:0] reported,
++  output logic [1:0][15:0] reference,
++  output logic [1:0]       unreferenced
 +);
 +
 +  logic [1:0] valid;
 +
-+  // Set once the result register holds an intercept of the polarization
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      valid <= 2'b00;
@@ -157,8 +165,8 @@ diff -ruN a/rtl/pab_reference_valid.sv b/rtl/pab_reference_valid.sv
 +    end
 +  end
 +
-+  // A block that keeps the reference has none until then
-+  assign unreferenced = {2{keep_reference}} & ~valid;
++  assign unreferenced = first_record & {2{keep_reference}} & ~valid;
++  assign reference = keep_reference ? reported : first_delay;
 +
 +endmodule
 diff -ruN a/rtl/pab_scheduler.sv b/rtl/pab_scheduler.sv
@@ -185,26 +193,29 @@ diff -ruN a/rtl/pab_scheduler.sv b/rtl/pab_scheduler.sv
  
    // Pilot memory
    input  logic                          pilot_req,
-@@ -99,6 +101,7 @@
+@@ -99,6 +101,8 @@
    logic [TAG_WIDTH-1:0] new_tag;
  
    logic [LANES-1:0] lane_load;
 +  logic [3:0]      start_subcarrier;
++  logic [3:0]      following_subcarrier;
    logic            release_bank_now;
    logic            released_bank;
  
-@@ -118,12 +121,23 @@
+@@ -118,12 +122,27 @@
    assign new_number = start_block ? next_block : block_number;
    assign new_set = start_block ? pilot_set : block_set;
    assign new_bank = start_block ? next_bank : block_bank;
 -  assign new_subcarrier = new_number[3:0] + new_pair;
-+  assign new_subcarrier = start_subcarrier + new_pair;
++  assign new_subcarrier = start_block ? start_subcarrier : following_subcarrier;
    assign new_first = new_pair == 4'd0;
    assign new_last_polarization = new_pair == 4'd15;
    assign new_last_frame = new_last_polarization && ((LANES > 1) || new_polarization);
    assign new_tag = {new_set, new_number, new_last_polarization, new_first, new_polarization, new_subcarrier};
  
-+  // Start subcarrier
++  // Subcarriers
++  // A block's first frame takes the start subcarrier, and every later one
++  // follows the subcarrier of lane 0's last real frame.
 +  pab_start_select u_start_select (
 +    .clk            (clk),
 +    .rst            (rst),
@@ -215,13 +226,15 @@ diff -ruN a/rtl/pab_scheduler.sv b/rtl/pab_scheduler.sv
 +    .keep_reference (keep_reference)
 +  );
 +
++  assign following_subcarrier = frame_stream[0][4:1] + 4'((LANES > 1) || frame_stream[0][0]);
++
    // Block progress
    always_ff @(posedge clk) begin
      if (rst) begin
 diff -ruN a/rtl/pab_start_select.sv b/rtl/pab_start_select.sv
 --- a/rtl/pab_start_select.sv
 +++ b/rtl/pab_start_select.sv
-@@ -0,0 +1,65 @@
+@@ -0,0 +1,60 @@
 +// Start subcarrier of each block. Falling bits of the registered lock status
 +// are recorded between block starts, and a block starts at the lowest
 +// subcarrier that dropped, or at block % 16 when none did. The block keeps
@@ -238,12 +251,10 @@ diff -ruN a/rtl/pab_start_select.sv b/rtl/pab_start_select.sv
 +);
 +
 +  logic [15:0] lock_previous;
-+  logic [15:0] dropped;
 +  logic [15:0] dropped_now;
++  logic [15:0] dropped;
 +  logic        any_dropped;
 +  logic [3:0]  lowest;
-+  logic [3:0]  chosen;
-+  logic [3:0]  block_start;
 +
 +  // Drops since the last block start
 +  // A drop that first shows in the start cycle counts for the next block.
@@ -274,16 +285,13 @@ diff -ruN a/rtl/pab_start_select.sv b/rtl/pab_start_select.sv
 +  end
 +
 +  assign any_dropped = dropped != '0;
-+  assign chosen = any_dropped ? lowest : rotation;
++  assign start = any_dropped ? lowest : rotation;
 +
-+  // Start register and reference decision
++  // Reference decision, held for the block
 +  always_ff @(posedge clk) begin
 +    if (start_block) begin
-+      block_start <= chosen;
 +      keep_reference <= any_dropped || !lock[rotation];
 +    end
 +  end
-+
-+  assign start = start_block ? chosen : block_start;
 +
 +endmodule
