@@ -262,6 +262,24 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      -
      - +271, +260
      -
+   * - 017
+     - ECO route trials on run 016's repair: special wiring, nothing held, FIXED wiring
+     -
+     -
+     -
+     -
+     - 121, -, 32 new check markers
+     -
+     -
+   * - 019
+     - ECO 1 and ECO 2 netlist change on run 014's final layout, not routed
+     -
+     -
+     -
+     -
+     -
+     - +148, +205
+     -
 
 Records
 -------
@@ -292,3 +310,7 @@ Records
   database, over the 250-instance limit.
 * ``016_closure.rst``: the flow again from the clock tree with run 014's
   fixes; its ECO route loop did not converge.
+* ``017_eco_route_trials.rst``: the router's blind spot for corner spacing
+  against special wiring, and the route that holds wires with the FIXED type.
+* ``019_eco_size.rst``: where the ECOs' cells went, and both netlist changes
+  under the 250-instance limit.

@@ -138,18 +138,19 @@ reference model with its tests, the RTL, the testbench with its new runs,
 and `design.json`. `make eco-trees` builds each revision's tree under
 `build/pab_eco1/tree` and `build/pab_eco2/tree`, ECO 2 on top of ECO 1.
 
-| Revision | Model tests | Bench runs | Netlist change on a routed database | Layout |
+| Revision | Model tests | Bench runs | Netlist change on the base's final layout | Layout |
 |---|---|---|---|---|
-| `pab_eco1`, peak qualification | 54 pass | 15 of 15 pass, latency 1,170 cycles | 271 cells added (43 flip-flops), 128 hold inputs moved by one connection each, changed cones proved equal to the patched synthesis | not built |
-| `pab_eco2`, scheduler priority | 73 pass | 18 of 18 pass, E-1 case +4.993 lags | 260 cells added (39 flip-flops) on ECO 1's result, proved equal | not built |
+| `pab_eco1`, peak qualification | 58 pass | 15 of 15 pass, latency 1,162 cycles | 148 cells added (32 flip-flops), none moved, changed cones proved equal to the patched synthesis | not built |
+| `pab_eco2`, scheduler priority | 77 pass | 18 of 18 pass | 205 cells added (35 flip-flops) on ECO 1's result, none moved, proved equal | not built |
 
 Model tests and bench runs are `make bench-eco1` and `make bench-eco2` at
-commit 8e94e97; the netlist change is run 015 on run 012's routed database.
-Both ECOs are over the limit of 250 added or moved instances before any
-repair buffer, so neither was repaired, routed or signed off, and release
-1.0 is not declared. `make eco1`, `make eco2`, `make signoff-eco1` and
-`make signoff-eco2` (`flow/revisions.mk`) are written but have not run to
-the end.
+commit b1311ca, and the netlist change is run 019 on run 014's final
+layout (`runs/019_eco_size.rst`). Both changes are now under the limit of
+250 added or moved instances, ECO 2 with 45 left for repair buffers
+(review row E-5). Neither revision has been repaired, routed or signed off,
+and release 1.0 is not declared. `make eco1`, `make eco2`, `make
+signoff-eco1` and `make signoff-eco2` (`flow/revisions.mk`) are written but
+have not run to the end.
 
 ## Layout of the repository
 
