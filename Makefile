@@ -212,7 +212,7 @@ include flow/revisions.mk
 # checks beside the sign-off command. Every own check runs (make -k) before the verdict, and any miss fails the target.
 # RECORD=1 adds the run's figures to runs/signoff.csv.
 STAGE_FILES := $(BUILD)/1_synth.odb $(BUILD)/3_pdn.odb $(BUILD)/6_placed.odb $(BUILD)/7_cts.odb \
-	$(BUILD)/8_grt.odb $(BUILD)/9_route.odb $(BUILD)/10_eco.odb $(BUILD)/final.gds
+	$(BUILD)/8_grt.odb $(BUILD)/9_route.odb $(BUILD)/10_eco.odb $(BUILD)/10_eco_slew.odb $(BUILD)/final.gds
 STAGE_TIMES := $(LOGS)/stage_times.csv
 OWN_CHECKS := check-floorplan check-clock-slew check-pass-skew check-vt four-state scan-flush
 SIGNOFF_OUT := build/signoff/pab

@@ -95,6 +95,19 @@ $(STAMPS)/eco: $(BUILD)/$(ECO_START) FORCE
 		constraints/pab_shift_ports.sdc scripts/compare_clock_wires.py \
 		--text "threads $(BACKEND_CORES)"
 
+# Slew misses left after the route: each driver takes its cell's SLVT flavour, with no new wiring
+$(BUILD)/10_eco_slew.odb: $(STAMPS)/eco_slew
+	rm -f $@
+	for mode in func shift; do \
+		ECO_MODE=$$mode $(BACKEND) flow/eco_slew.tcl > $(LOGS)/10_eco_slew_$$mode.log 2>&1 || \
+			{ tail -n 5 $(LOGS)/10_eco_slew_$$mode.log; exit 1; }; \
+	done
+	cat $(BUILD)/reports/10_eco_slew_func.txt $(BUILD)/reports/10_eco_slew_shift.txt
+
+$(STAMPS)/eco_slew: $(BUILD)/10_eco.odb FORCE
+	@$(STAMP) $@ $< $(BUILD)/10_eco_after.spef flow/load.tcl flow/eco_slew.tcl constraints/pab_func.sdc \
+		constraints/pab_shift.sdc constraints/pab_shift_ports.sdc --text "threads $(BACKEND_CORES)"
+
 # ---------------------------------------------------------------------------
 # Fill, final database and GDS
 
@@ -104,7 +117,7 @@ final: $(BUILD)/final.gds
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef &: $(STAMPS)/finish
 	$(BACKEND) flow/finish.tcl 2>&1 | tee $(LOGS)/final.log
 
-$(STAMPS)/finish: $(BUILD)/10_eco.odb FORCE
+$(STAMPS)/finish: $(BUILD)/10_eco_slew.odb FORCE
 	@$(STAMP) $@ $< flow/load.tcl flow/finish.tcl constraints/pab_func.sdc --text "threads $(BACKEND_CORES)"
 
 # The layer map and technology are the platform's. Their LEF paths count from the DEF's folder, so the run-time copy

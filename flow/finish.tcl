@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 set ::clock_tree_built 1
-load_stage 10_eco.odb
+load_stage 10_eco_slew.odb
 set reports $build_dir/reports
 
 # Fill
