@@ -197,7 +197,8 @@ check-vt: $(BUILD)/final.odb
 # Each check must fail on a bad input, and for the reason given: the clock slew check on a copy of the final
 # database whose pilot macro clock buffer is a BUFx2, the skew check on a copy with four BUFx4 ahead of the clock pin
 # of the first register of pass_in[100], the Vt check with a cap of 5% SLVT, and the ECO's clock wiring comparison on
-# a copy of its result with one clock net's wire taken out.
+# a copy of its result with one clock net's wire taken out, and the ECO's slew step on a copy whose INVx1 of
+# pass_out[36] (run 018's last slew miss) is an INVxp33, which even its SLVT flavour leaves over the limit.
 CHECK_TEST := $(CHECKS)/test
 
 .PHONY: test-backend-checks
@@ -248,3 +249,12 @@ test-backend-checks: $(BUILD)/final.odb $(BUILD)/final.spef $(BUILD)/9_route.odb
 	if openroad -python scripts/compare_clock_wires.py $(BUILD)/9_route.odb $(CHECK_TEST)/clock_wire_removed.odb \
 		> $(CHECK_TEST)/clock_wires.txt 2>&1; then exit 1; fi
 	grep '^FAIL .* is wired differently' $(CHECK_TEST)/clock_wires.txt
+	@mkdir -p $(CHECK_TEST)/slew/reports
+	printf '%s\n' 'read_db $(BUILD)/10_eco.odb' \
+		'set driver [[ord::get_db_block] findInst u_pass_through/_1499_]' \
+		'$$driver swapMaster [[ord::get_db] findMaster INVxp33_ASAP7_75t_L]' \
+		'write_db $(CHECK_TEST)/slew/10_eco.odb' | openroad -no_init -exit
+	ln -sf $(CURDIR)/$(BUILD)/10_eco_after.spef $(CHECK_TEST)/slew/10_eco_after.spef
+	if ECO_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(CHECK_TEST)/slew openroad -exit -no_init -threads 4 \
+		flow/eco_slew.tcl > $(CHECK_TEST)/slew.txt 2>&1; then exit 1; fi
+	grep 'pins over the slew limit after the swap' $(CHECK_TEST)/slew.txt
