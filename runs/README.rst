@@ -271,6 +271,15 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 121, -, 32 new check markers
      -
      -
+   * - 018
+     - ECO route loop converged (4 attempts), slew step, SIGNOFF PASS
+     - +44.6
+     - 0
+     - +5.1
+     - 0
+     - 0 (routing), 0 (deck)
+     - 84,590
+     - 11,884
    * - 019
      - ECO 1 and ECO 2 netlist change on run 014's final layout, not routed
      -
@@ -312,5 +321,7 @@ Records
   fixes; its ECO route loop did not converge.
 * ``017_eco_route_trials.rst``: the router's blind spot for corner spacing
   against special wiring, and the route that holds wires with the FIXED type.
+* ``018_closure_signoff.rst``: the ECO route on FIXED wiring in the ECO
+  stage, the last slew miss and the slew step, and the base's SIGNOFF PASS.
 * ``019_eco_size.rst``: where the ECOs' cells went, and both netlist changes
   under the 250-instance limit.

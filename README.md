@@ -12,52 +12,48 @@ one flat ASAP7 block at 1.125 GHz with 11 SRAM macros.
 ![Floorplan of the routed block: store and peak log macros along the north edge, the pass-through band with its two register columns across the middle, lane 1 in and above the band, lane 0, the fit and the scheduler in the south half](doc/images/pab_layout.png)
 
 Routed block, 285.12 x 142.56 um, drawn from `build/pab/final.odb` of run
-008 by `make picture` (`scripts/layout_picture.py`). Standard cells are
+018 by `make picture` (`scripts/layout_picture.py`). Standard cells are
 coloured by unit, macros are outlined with their pin edge in bold, and no
 routing is drawn.
 
 ## Targets and results
 
 The RTL is frozen at commit 8dd87da (specification, section RTL freeze). The
-figures below come from run 014, which built that RTL from an empty build
-folder and ran the full sign-off (flow of commits f94fad6 and ba15b43,
-`runs/014_clean_signoff.rst`), unless a row names another run. Timing is at
-the slow corner (SS, 0.63 V, 100 C) in the `func` mode with the
-specification's 5% derates, 10% on the SRAM macros, 27 ps setup and 8 ps
-hold uncertainty, unless a row says otherwise. Figures that rest on the
-SRAMs' typical-only view are estimates.
+figures below come from run 018's second sign-off (flow of commit e91c55c,
+`runs/018_closure_signoff.rst`), unless a row names another run. Run 018
+continued run 014's clone, whose stages up to detailed route the stamps
+found unchanged since run 016 built them. Timing is at the slow corner (SS,
+0.63 V, 100 C) in the `func` mode with the specification's 5% derates, 10%
+on the SRAM macros, 27 ps setup and 8 ps hold uncertainty, unless a row
+says otherwise. Figures that rest on the SRAMs' typical-only view are
+estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 888.8 ps | setup +45.4 ps, every mode and corner met | run 014 |
-| Hold, both modes, every corner | >= 0 | +5.1 ps (FF), +10.5 ps (TT), +20.7 ps (SS) | run 014 |
-| Block interval, back-to-back | at most 1,024 cycles | 1,024 | run 014 (bench) |
-| Result latency, engine idle | at most 1,200 cycles | 1,135 | run 014 (bench) |
-| Instances | about 50,000, ceiling 100,000 | 78,847 at synthesis; 85,163 placed, 73,438 logic cells without buffers and ties | run 014 |
-| SLVT share | at most 28% | 11.2% of logic instances | `make check-vt`, run 014 |
-| Starting utilization | 46% | 45.9% at synthesis, 50.2% routed (cells, taps, macros) | runs 006, 014 |
-| Router violations | 0 | 101 markers of the sign-off's routing check after the ECO route (missed; cause and fix in run 014) | run 014 |
-| Clock-pin slew at typical | at most 60 ps (tree target) | 67.5 ps at one register on a branch net (missed, fixed in the tree step); 79.8 ps at 15 leaf buffer inputs (own check, missed) | run 014 |
-| Pass-through and port registers | within 44.4 ps of the mean | passed at SS, TT and FF | `make check-pass-skew`, run 014 |
-| Coverage | 90% of lines and branches | 99.5% and 98.5% | run 014 |
-| Mutants | 26 of 30, 14 of 20 | 90% of each draw | run 014 |
-| Static IR drop | 3% per rail | 1.43% (10.0 mV) | run 014 |
-| Slew | 320 ps | no pin over, scan-enable pins included | run 014 |
-| DRC, LVS | clean | LVS passes; DRC 22 markers in 87 of 435 windows, from the ECO route (missed) | run 014 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on routing, drc, clocks and a stale pending row | run 014 |
+| Core clock | 888.8 ps | setup +44.6 ps, every mode and corner met | run 018 |
+| Hold, both modes, every corner | >= 0 | +5.1 ps (FF), +9.7 ps (TT), +12.7 ps (SS) | run 018 |
+| Block interval, back-to-back | at most 1,024 cycles | 1,024 | run 018 (bench) |
+| Result latency, engine idle | at most 1,200 cycles | 1,135 | run 018 (bench) |
+| Instances | about 50,000, ceiling 100,000 | 78,847 at synthesis; 84,590 placed, 73,438 logic cells without buffers and ties | run 018 |
+| SLVT share | at most 28% | 11.3% of logic instances | `make check-vt`, run 018 |
+| Starting utilization | 46% | 45.9% at synthesis, 50.1% routed (cells, taps, macros) | runs 006, 018 |
+| Router violations | 0 | 0 markers in the sign-off's routing check | run 018 |
+| Clock-pin slew at typical | at most 60 ps (tree target) | 36.8 ps worst at the registers (sign-off); 80.3 ps at leaf buffer inputs (own check, missed, pending) | run 018 |
+| Pass-through and port registers | within 44.4 ps of the mean | passed at SS, TT and FF | `make check-pass-skew`, run 018 |
+| Coverage | 90% of lines and branches | 99.5% and 98.5% | run 018 |
+| Mutants | 26 of 30, 14 of 20 | 90% of each draw | run 018 |
+| Static IR drop | 3% per rail | 1.43% (10.0 mV) | run 018 |
+| Slew | 320 ps | no pin over | run 018 |
+| DRC, LVS | clean | both pass | run 018 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) | run 018 |
 
 ## What is closed and what is open
 
-The block is not signed off. Run 014 built the frozen RTL from an empty
-build folder to sign-off in 130 minutes and ended SIGNOFF FAIL. We found
-three causes. A register was left by the tree builder on a branch net
-(67.5 ps of clock slew), and the tree step now moves such registers to a
-leaf. The ECO route put new vias 14 nm from the metal of held vias, which
-the router did not see. The third was a pending row that the scan-enable
-tree had made stale, and it is removed. Run 016 repeats the flow from the
-clock tree with these changes. Its ECO route loop did not converge
-(`runs/016_closure.rst`), so the fix of the second cause has not held and
-run 016 has no sign-off.
+The base is signed off. Run 018 ended SIGNOFF PASS for `pab`, with the
+outline goal, after its first sign-off had failed on one net's slew. Every
+own check passed except clock slew at the leaf buffers, which stays a
+pending row after three failed fixes. The ECO revisions are not built (see
+ECO revisions), and release 1.0 is not declared.
 
 Closed:
 
@@ -71,45 +67,52 @@ Closed:
   and the state after each reset (specification, section Clocks, resets and
   test).
 * The flow from synthesis to GDS. `scan_en` reaches the scan flip-flops and
-  clock gates through a buffer tree built at stitching, which replaced a
-  75-pin net routed as a 2.6 kOhm chain (run 009).
-* The ECO stage's repair on the routed database (`flow/eco.tcl`): slew and
-  both modes' hold, with the clock tree untouched. Its checks were seen to
-  fail: the router's own check of the whole layout against the start's, on
-  run 014's ECO result (115 new markers), and the comparison of every clock
-  net's wiring (`scripts/compare_clock_wires.py`), on a copy with one clock
-  wire removed. Its route of only the touched nets is open (see Open).
+  clock gates through a buffer tree built at stitching (run 009), and the
+  tree step moves any register that the tree builder leaves on a branch net
+  to a leaf (run 016).
+* The ECO stage on the routed database (`flow/eco.tcl`): slew and both
+  modes' hold, with the clock tree untouched, and a route of only the
+  touched nets. Every other wire is held with the FIXED wiring type, which
+  the router neither rips up nor moves (run 017). The loop of route, a check
+  of the whole layout against the start's, and release of the nets around
+  what is left converged in four attempts in run 018, and every clock net
+  kept its shape (`scripts/compare_clock_wires.py`, seen to fail on a copy
+  with one clock wire removed). A last step (`flow/eco_slew.tcl`) gives the
+  driver of a net still over the slew limit its cell's SLVT flavour, with
+  no new wiring; it is seen to fail on a copy with an INVxp33 driver.
 * Hand-off views (`make views`): abstract LEF, Liberty at SS, TT and FF,
-  netlists, SPEF, DEF, GDS and SDC, each model and the LEF read back.
+  netlists, SPEF, DEF, GDS, SDC, and a pin-order file for each edge whose
+  east order is checked against the east neighbour's (`scripts/pin_order.py`),
+  each model, the LEF and the pin files read back.
 * Own scripts, each seen to fail on a bad input: floorplan and pin order
   (`make check-floorplan`), clock slew, pass-through and port register skew,
-  SLVT share and utilization, the ECO's clock wiring comparison, four-state
-  simulation (`scripts/four_state_sim.sh`) and scan flush of all ten chains
-  (`scripts/scan_flush.sh`). Besides clock slew they passed on run 014's
-  final layout.
+  SLVT share and utilization, the ECO's clock wiring comparison and slew
+  step, four-state simulation (`scripts/four_state_sim.sh`) and scan flush
+  of all ten chains (`scripts/scan_flush.sh`). Besides clock slew they
+  passed on run 018's final layout.
 * CI (`make ci`) runs the bench and the function checks beside the flow
-  through placement. The landing of commit f94fad6 passed it in 21 minutes.
+  through placement. The landing of commit baf27a7 passed it in 18 minutes.
 
 Open:
 
-* Sign-off of the base. Run 014 ended SIGNOFF FAIL (see above), and its
-  misses are rows of `signoff/pending`. Run 016 has the fixes, but its ECO
-  route loop did not converge: attempts 3 and 5 ended with no router
-  violation and still 157 and 229 new markers in the router's own check of
-  the whole layout, mostly corner spacing against held wiring. Against
-  special wiring the router does not apply every rule that its check
-  applies, so the route with held wiring has to be replaced, for example by
-  a route with nothing held and a comparison of the clock nets after it.
-* The scan-enable slew of run 008 is closed: run 014's sign-off found no
-  pin over the limit, and its pending row is gone.
 * Clock slew (own check, pending row): leaf buffer inputs over the tree's
-  60 ps target at TT, 4 pins up to 78.0 ps in run 008 and 15 pins up to
-  79.8 ps in run 014. Three fixes failed: double-width
-  trunks, which ASAP7's width tables do not allow (run 010); splitting wide
-  tree nets once, which moved the miss to the net above (run 011); and
-  splitting to a fixed point, which unbalanced the tree and took 9,845 hold
-  buffers (run 011). The driver of the worst net is already a BUFx24, so the
-  far wire sets the slew.
+  60 ps target at TT, 15 pins up to 79.8 ps in run 014 and 4 pins up to
+  80.3 ps in run 018. Three fixes failed: double-width trunks, which ASAP7's width
+  tables do not allow (run 010); splitting wide tree nets once, which moved
+  the miss to the net above (run 011); and splitting to a fixed point, which
+  unbalanced the tree and took 9,845 hold buffers (run 011). The driver of
+  the worst net is already a BUFx24, so the far wire sets the slew. The
+  sign-off's own clock check, at the registers, passes.
+* Run 018 is not a build from an empty folder at this commit. Its stages up
+  to detailed route came from run 016 through unchanged stamps, and its ECO
+  stage ran at commit 40a18ef, whose `flow/eco.tcl` commit e91c55c restores.
+  A `make signoff` from an empty folder at this commit has not been run.
+* The ECO's release step names every net of a report at once, so a marker on
+  a held net hides a marker on a new net alone, and in run 018 that cost one
+  route attempt. A rule with a margin for each marker (commit b1c1d30) was
+  backed out so that run 018's figures come from the committed flow. Each
+  route attempt walks the whole die in its first pass, 19 to 33 minutes and
+  up to 34 GB on 8 threads.
 * The frozen testbench can release a reset exactly on a clock edge, where
   the testbench and the design disagree on the first edge that sees it. No
   base run hit it; the ECO testbench moves such changes by 1 ps.
@@ -194,6 +197,7 @@ folder.
 
 Stage times on 8 threads (run 014, `logs/stage_times.csv`): synthesis 2
 minutes, floorplan and grid 1, scan and placement 11, clock tree 8, global
-route 13, detailed route 40, ECO 28 with two route attempts, fill and GDS 2,
-then about 25 for the sign-off command beside the views and own checks; 130
-minutes in all from an empty build folder.
+route 13, detailed route 40, fill and GDS 2, then about 25 for the sign-off
+command beside the views and own checks. The ECO stage took 28 minutes in
+run 014 with two route attempts, and 137 in run 018 with four attempts on
+FIXED wiring, so a build from an empty folder now needs about four hours.
