@@ -289,6 +289,15 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      -
      - +148, +205
      -
+   * - 020
+     - ECO 1 on run 018's layout, repair, stopped in its first route
+     -
+     -
+     - +5.0 (estimate)
+     -
+     -
+     - +148 and +126 repair
+     -
 
 Records
 -------
@@ -325,3 +334,5 @@ Records
   stage, the last slew miss and the slew step, and the base's SIGNOFF PASS.
 * ``019_eco_size.rst``: where the ECOs' cells went, and both netlist changes
   under the 250-instance limit.
+* ``020_eco1_trial.rst``: ECO 1 on the signed-off base up to its first route
+  attempt; its repair takes it over the limit.

@@ -38,7 +38,7 @@ estimates.
 | SLVT share | at most 28% | 11.3% of logic instances | `make check-vt`, run 018 |
 | Starting utilization | 46% | 45.9% at synthesis, 50.1% routed (cells, taps, macros) | runs 006, 018 |
 | Router violations | 0 | 0 markers in the sign-off's routing check | run 018 |
-| Clock-pin slew at typical | at most 60 ps (tree target) | 36.8 ps worst at the registers (sign-off); 80.3 ps at leaf buffer inputs (own check, missed, pending) | run 018 |
+| Clock-pin slew at typical | at most 60 ps (tree target) | 36.8 ps at the registers (the sign-off's clock slew figure); 80.3 ps at leaf buffer inputs (own check, missed, pending) | run 018 |
 | Pass-through and port registers | within 44.4 ps of the mean | passed at SS, TT and FF | `make check-pass-skew`, run 018 |
 | Coverage | 90% of lines and branches | 99.5% and 98.5% | run 018 |
 | Mutants | 26 of 30, 14 of 20 | 90% of each draw | run 018 |
@@ -150,10 +150,16 @@ Model tests and bench runs are `make bench-eco1` and `make bench-eco2` at
 commit b1311ca, and the netlist change is run 019 on run 014's final
 layout (`runs/019_eco_size.rst`). Both changes are now under the limit of
 250 added or moved instances, ECO 2 with 45 left for repair buffers
-(review row E-5). Neither revision has been repaired, routed or signed off,
-and release 1.0 is not declared. `make eco1`, `make eco2`, `make
-signoff-eco1` and `make signoff-eco2` (`flow/revisions.mk`) are written but
-have not run to the end.
+(review row E-5). Run 020 took ECO 1 onto run 018's signed-off layout as
+far as its first route attempt. Its repair added 126 cells (58 slew buffers
+behind new drivers of the smallest size, 63 hold buffers at the scan inputs
+that the chain splices created), 274 in all, which is over the limit, so
+both the sizing of new drivers and the chain splice have to change
+(`runs/020_eco1_trial.rst`). Neither revision has been routed or signed
+off, and release 1.0 is not declared. `make eco1`, `make eco2`, `make
+signoff-eco1` and `make signoff-eco2` (`flow/revisions.mk`) have not run to
+the end, and the revisions' `[frozen]` tables do not yet list the new
+flip-flops under `except`.
 
 ## Layout of the repository
 
