@@ -57,6 +57,7 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco
 	done
 	ECO_STEP=repair $(BACKEND) flow/eco.tcl 2>&1 | tee $(LOGS)/10_1_eco_repair.log
 	cp $(BUILD)/10_1_eco_repair.odb $(BUILD)/10_2_eco_unrouted.odb
+	$(ECO_CLEAR)
 
 	# The route, and the check of the whole layout after it, run again after each release of the nets around a pin
 	# without access, a remaining violation or a new marker, and the clock wiring must come out unchanged.
@@ -92,7 +93,7 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco
 
 $(STAMPS)/eco: $(BUILD)/$(ECO_START) FORCE
 	@$(STAMP) $@ $< flow/load.tcl flow/eco.tcl constraints/pab_func.sdc constraints/pab_shift.sdc \
-		constraints/pab_shift_ports.sdc scripts/compare_clock_wires.py \
+		constraints/pab_shift_ports.sdc scripts/compare_clock_wires.py $(ECO_CLEAR_INPUTS) \
 		--text "threads $(BACKEND_CORES)"
 
 # Slew misses left after the route: each driver takes its cell's SLVT flavour, with no new wiring

@@ -75,6 +75,17 @@ $(STAMPS)/netlist: $(BUILD)/1_synth.odb FORCE
 export ECO_CLOCK_REROUTE := $(CURDIR)/$(BUILD)/reports/9_netlist_clock_nets.txt
 CLOCK_WIRES_FROM := $(REVISION_FROM)/final.odb
 
+# Between repair and route, new and resized cells whose pins lie under a held clock wire move to the nearest clear
+# site, since the router cannot take a pin's access past a held wire (run 023).
+ECO_CLEAR_INPUTS := flow/eco_clear.py flow/eco_clear.tcl
+ECO_CLEAR = openroad -python flow/eco_clear.py --start $(REVISION_FROM)/final.odb \
+		--database $(BUILD)/10_2_eco_unrouted.odb --clock-reroute $(ECO_CLOCK_REROUTE) \
+		--moves $(BUILD)/reports/10_eco_clear_moves.txt --report $(BUILD)/reports/10_eco_clear.txt \
+		> $(LOGS)/10_eco_clear.log 2>&1 || { tail -n 5 $(LOGS)/10_eco_clear.log; exit 1; }; \
+	ECO_CLEAR_MOVES=$(BUILD)/reports/10_eco_clear_moves.txt $(BACKEND) flow/eco_clear.tcl \
+		>> $(LOGS)/10_eco_clear.log 2>&1 || { tail -n 5 $(LOGS)/10_eco_clear.log; exit 1; }; \
+	cat $(BUILD)/reports/10_eco_clear.txt
+
 # Own checks of the revision's final layout
 REVISION_CHECKS := check-clock-slew check-pass-skew check-vt four-state scan-flush
 
