@@ -135,11 +135,18 @@ Open:
   cannot be reached, and the release step never frees a clock net (run
   023). New cells must be kept clear of held clock wires before the route.
 * A mutant of `pab_eco2`'s draw survives: `state == LOG` stuck at 1 in
-  `u_regs.finish` (`rtl/pab_regs.sv:223`, base RTL). `log_done` answers a
-  read that `log_req` started in `LOG`, so by our reading it can arrive
-  outside `LOG` only when an APB reset cuts such a read short, and a new
-  access right after it would then end early. No run does that yet, so the
-  mutant has no better test.
+  `u_regs.finish` (`rtl/pab_regs.sv:223`, base RTL). `u_regs` raises
+  `log_req` only as it enters `LOG` and drops it only as `finish` leaves
+  `LOG`, and the peak log answers three cycles after it starts a read. An
+  APB reset does not stop the state machine (an access that the core has
+  started completes unreported, interface section Resets), so `log_done`
+  never comes outside `LOG` and the mutant changes no output. A proof of
+  that property on `u_regs` with the peak log, in a scratch folder and not
+  committed, passed for the RTL and the mutant. The sign-off's own proof on
+  the whole design is cut off undecided, so the mutant stays a survivor
+  within the bars (29 of 30, 18 of 20). The `apb_reset` run now also pulses
+  `presetn` in each cycle of a peak-log read and checks the next access
+  (specification cases, not a catch of this mutant).
 * The Liberty models carry no on-chip variation, since `write_timing_model`
   sets the SDC's derates aside (doc/integration.rst).
 
