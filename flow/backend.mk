@@ -96,17 +96,20 @@ $(STAMPS)/eco: $(BUILD)/$(ECO_START) FORCE
 		constraints/pab_shift_ports.sdc scripts/compare_clock_wires.py $(ECO_CLEAR_INPUTS) \
 		--text "threads $(BACKEND_CORES)"
 
-# Slew misses left after the route: each driver takes its cell's SLVT flavour, with no new wiring
+# Slew misses left after the route: each driver takes its cell's SLVT flavour, with no new wiring. A revision's
+# drivers are first sized on its routed database (flow/revisions.mk).
+ECO_SLEW_FROM := $(if $(REVISION),10_eco_drive,10_eco)
+
 $(BUILD)/10_eco_slew.odb: $(STAMPS)/eco_slew
 	rm -f $@
 	for mode in func shift; do \
-		ECO_MODE=$$mode $(BACKEND) flow/eco_slew.tcl > $(LOGS)/10_eco_slew_$$mode.log 2>&1 || \
+		ECO_MODE=$$mode ECO_SLEW_FROM=$(ECO_SLEW_FROM) $(BACKEND) flow/eco_slew.tcl > $(LOGS)/10_eco_slew_$$mode.log 2>&1 || \
 			{ tail -n 5 $(LOGS)/10_eco_slew_$$mode.log; exit 1; }; \
 	done
 	cat $(BUILD)/reports/10_eco_slew_func.txt $(BUILD)/reports/10_eco_slew_shift.txt
 
-$(STAMPS)/eco_slew: $(BUILD)/10_eco.odb FORCE
-	@$(STAMP) $@ $< $(BUILD)/10_eco_after.spef flow/load.tcl flow/eco_slew.tcl constraints/pab_func.sdc \
+$(STAMPS)/eco_slew: $(BUILD)/$(ECO_SLEW_FROM).odb FORCE
+	@$(STAMP) $@ $< $(BUILD)/$(ECO_SLEW_FROM)_after.spef flow/load.tcl flow/eco_slew.tcl constraints/pab_func.sdc \
 		constraints/pab_shift.sdc constraints/pab_shift_ports.sdc --text "threads $(BACKEND_CORES)"
 
 # ---------------------------------------------------------------------------

@@ -8,10 +8,11 @@ set mode $::env(ECO_MODE)
 # A released net that the route took along another path can come out over the limit (run 018: an INVx1 of the
 # pass-through outputs on 87 um of wire, 331 ps at SS). The flavours of a cell share their layout and differ only in
 # the implant, so the swap needs no new wiring, and a second route of the whole loop is avoided.
-read_db $build_dir/[expr {$mode eq "func" ? "10_eco" : "10_eco_slew"}].odb
-foreach scene {slow fast} { read_spef -corner $scene $build_dir/10_eco_after.spef }
+set from [expr {[info exists ::env(ECO_SLEW_FROM)] ? $::env(ECO_SLEW_FROM) : "10_eco"}]
+read_db $build_dir/[expr {$mode eq "func" ? $from : "10_eco_slew"}].odb
+foreach scene {slow fast} { read_spef -corner $scene $build_dir/${from}_after.spef }
 read_sdc constraints/pab_$mode.sdc
-foreach scene {slow fast} { read_spef -corner $scene $build_dir/10_eco_after.spef }
+foreach scene {slow fast} { read_spef -corner $scene $build_dir/${from}_after.spef }
 
 proc slew_violators {} {
     global reports

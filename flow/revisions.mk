@@ -86,6 +86,58 @@ ECO_CLEAR = openroad -python flow/eco_clear.py --start $(REVISION_FROM)/final.od
 		>> $(LOGS)/10_eco_clear.log 2>&1 || { tail -n 5 $(LOGS)/10_eco_clear.log; exit 1; }; \
 	cat $(BUILD)/reports/10_eco_clear.txt
 
+# A driver that the route leaves over the slew limit takes a stronger drive, and its nets are routed again by the
+# ECO's route loop in a folder of their own, against the same start markers and timing (run 024).
+DRIVE := $(BUILD)/drive
+DRIVE_SESSION := PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(DRIVE) openroad -exit -no_init -threads $(BACKEND_CORES)
+
+$(BUILD)/10_eco_drive.odb: $(STAMPS)/eco_drive
+	rm -rf $(DRIVE) $@ $(BUILD)/10_eco_drive_after.spef
+	mkdir -p $(DRIVE)/reports
+	cp $(BUILD)/reports/10_eco_check_start.rpt $(BUILD)/reports/10_eco_before_func.txt \
+		$(BUILD)/reports/10_eco_before_shift.txt $(DRIVE)/reports/
+	ECO_DRIVE_FROM=$(BUILD)/10_eco.odb ECO_DRIVE_SPEF=$(BUILD)/10_eco_after.spef $(DRIVE_SESSION) flow/eco_drive.tcl \
+		> $(LOGS)/10_eco_drive.log 2>&1 || { tail -n 5 $(LOGS)/10_eco_drive.log; exit 1; }
+	cp $(DRIVE)/reports/10_eco_drive.txt $(BUILD)/reports/10_eco_drive.txt
+	cat $(BUILD)/reports/10_eco_drive.txt
+	if [ ! -f $(DRIVE)/10_2_eco_unrouted.odb ]; then \
+		cp $(BUILD)/10_eco_after.spef $(BUILD)/10_eco_drive_after.spef && cp $(BUILD)/10_eco.odb $@; \
+		exit; \
+	fi; \
+	for attempt in 1 2 3 4 5 6; do \
+		log=$(LOGS)/10_eco_drive_$$attempt.log; \
+		ECO_STEP=route $(DRIVE_SESSION) flow/eco.tcl > $$log 2>&1 && \
+			ECO_STEP=check $(DRIVE_SESSION) flow/eco.tcl >> $$log 2>&1 && break; \
+		[ $$attempt -lt 6 ] || { tail -n 5 $$log; exit 1; }; \
+		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
+		if [ -n "$$pin" ]; then \
+			echo "drive route attempt $$attempt: no access to $$pin"; \
+			ECO_STEP=release ECO_PIN="$$pin" $(DRIVE_SESSION) flow/eco.tcl > $(LOGS)/10_eco_drive_release_$$attempt.log 2>&1 \
+				|| exit 1; \
+		elif grep -q 'detailed route left [0-9]* violations\|check of the routed layout found' $$log; then \
+			cp $(DRIVE)/reports/10_eco_drc.rpt $(DRIVE)/reports/10_eco_drc_$$attempt.rpt; \
+			echo "drive route attempt $$attempt: $$(grep -c '^[[:space:]]*bbox' $(DRIVE)/reports/10_eco_drc_$$attempt.rpt) violations left"; \
+			ECO_STEP=release ECO_DRC=$(DRIVE)/reports/10_eco_drc_$$attempt.rpt $(DRIVE_SESSION) flow/eco.tcl \
+				> $(LOGS)/10_eco_drive_release_$$attempt.log 2>&1 || exit 1; \
+		else \
+			tail -n 5 $$log; exit 1; \
+		fi; \
+	done; \
+	openroad -python scripts/compare_clock_wires.py $(CLOCK_WIRES_FROM) $(DRIVE)/10_eco.odb \
+		2>&1 | tee $(BUILD)/reports/10_eco_drive_clock_wires.txt || exit 1; \
+	for mode in func shift; do \
+		ECO_STEP=report ECO_STAGE=after ECO_MODE=$$mode $(DRIVE_SESSION) flow/eco.tcl \
+			> $(LOGS)/10_eco_drive_after_$$mode.log 2>&1 || { tail -n 3 $(LOGS)/10_eco_drive_after_$$mode.log; exit 1; }; \
+		tail -n 3 $(LOGS)/10_eco_drive_after_$$mode.log; \
+	done; \
+	cat $(DRIVE)/reports/10_eco_violations.txt >> $(BUILD)/reports/10_eco_drive.txt; \
+	cp $(DRIVE)/10_eco_after.spef $(BUILD)/10_eco_drive_after.spef && cp $(DRIVE)/10_eco.odb $@
+
+$(STAMPS)/eco_drive: $(BUILD)/10_eco.odb FORCE
+	@$(STAMP) $@ $< $(BUILD)/10_eco_after.spef $(BUILD)/reports/10_eco_check_start.rpt flow/load.tcl \
+		flow/eco_drive.tcl flow/eco.tcl constraints/pab_func.sdc constraints/pab_shift.sdc scripts/compare_clock_wires.py \
+		--text "threads $(BACKEND_CORES)"
+
 # Own checks of the revision's final layout
 REVISION_CHECKS := check-clock-slew check-pass-skew check-vt four-state scan-flush
 
