@@ -1,7 +1,7 @@
 # pab ECO revisions: moves new and resized cells from under held clock wires before the ECO route
 #
-# flow/eco_clear.py chose each move. Here the moves are applied inside an incremental global route, so that the
-# moved cells' nets get new guides, any wire left on those nets is removed, and the placement is checked.
+# flow/eco_clear.py chose each move. Here the moves are applied, any wire left on the moved cells' nets is removed,
+# the placement is checked, and every net gets new guides.
 
 set build_dir $::env(BUILD_DIR)
 set database $build_dir/10_2_eco_unrouted.odb
@@ -20,12 +20,7 @@ foreach line [split [read $table] \n] {
     lappend moves $fields
 }
 close $table
-if {[llength $moves] == 0} {
-    puts "No cell to move"
-    exit
-}
 
-global_route -start_incremental
 set unwired 0
 foreach move $moves {
     lassign $move name x y orient
@@ -44,7 +39,22 @@ foreach move $moves {
         }
     }
 }
-global_route -end_incremental
+
+# Guides
+# The netlist change clears the guides of every net that it rewires, and the detailed router passes over a net
+# without guides without a message (run 024: 299 nets left open). An incremental global route takes only the nets
+# that changed in its own session, so the whole design is routed globally again. Held wires keep their shapes.
+global_route -allow_congestion -congestion_report_file $build_dir/reports/10_eco_clear_congestion.rpt
 check_placement -verbose
+
+set unguided {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]] > 0} continue
+    if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+    lappend unguided [$net getName]
+}
+if {[llength $unguided] > 0} {
+    error "[llength $unguided] nets to route have no guides, such as [lrange $unguided 0 4]"
+}
 puts "ECO clear: [llength $moves] cells moved from under clock wires, $unwired wires removed"
 write_db $database
