@@ -123,6 +123,9 @@ foreach inst $sized {
     }
 }
 global_route -end_incremental
+foreach name $unwired {
+    if {[llength [[$block findNet $name] getGuides]] == 0} { error "net $name has no guides for the route" }
+}
 foreach inst $sized {
     puts $summary "placed: [$inst getName] at [lmap value [$inst getLocation] {expr {$value / 1000.0}}]"
 }
