@@ -32,14 +32,14 @@ The four gated-clock leaves of ``u_fit`` were routed again with their 32
 new flip-flops, which run 023 had missed. The loop took four attempts of 23
 to 27 minutes, most of it the router's first pass over the whole die:
 
-======= ============ ============= ====================================
-Attempt Nets routed  First pass    Left
-======= ============ ============= ====================================
-1       374          386           8 router violations
-2       381          404           1 router violation
-3       382          421           0, then 30 new markers in the check
-4       400          516           0, and no new marker
-======= ============ ============= ====================================
+======= ============= ============ ====================================
+Attempt Nets to route First pass   Left
+======= ============= ============ ====================================
+1       374           386          8 router violations
+2       381           404          1 router violation
+3       382           421          0, then 30 new markers in the check
+4       400           516          0, and no new marker
+======= ============= ============ ====================================
 
 Every marker named a new net or a moved cell against a held signal wire,
 and none a clock wire. In attempt 3 the check found shorts between held M2
@@ -91,3 +91,39 @@ gives all 374 nets guides in 10 seconds with the held wires unchanged, and
 fails if any net to route is left without them. That check failed on our
 first fix, which had only reconnected one pin of each net inside an
 incremental global route.
+
+Third pass
+----------
+
+From the repair again at commit a4e30e7, the route loop now had all 374
+nets to route, and more first-pass violations (1,978 in the first attempt
+against 386). Each attempt again routed every net of the ECO, 23 to 27
+minutes:
+
+======= ============= ============================================
+Attempt First pass    Left
+======= ============= ============================================
+1       1,978         29 router violations
+2       2,092         1 router violation
+3       2,087         6 router violations
+4       2,084         0, then 32 new markers in the check
+5       2,219         0, then 2 new markers (corner spacing on M3)
+======= ============= ============================================
+
+Most of attempt 4's new markers were held signal wires over the obstructions
+of five of the new flip-flops that the clear step had moved, for example::
+
+    violation type: Short
+        srcs: net:u_engine/g_lane\[1\].u_lane/u_stage5/_4632_ inst:u_fit/u_qualify/result_reject\[1\]$_SDFFE_PP0P_
+
+The router does not report a held wire against a cell, so only the check
+finds these, one attempt at a time. The clear step should release every held
+signal wire that crosses a moved or new cell's shapes before the route.
+
+Not run
+-------
+
+The sixth route attempt, which we stopped for time after attempt 5, and the
+drive stage, slew step, GDS and sign-off of the third pass, ECO 2's
+stage on ECO 1's final layout, the revision's views and ``make lock-path``
+on a routed database.

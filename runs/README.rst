@@ -328,6 +328,17 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 1 short left
      - +151 and +4 repair
      -
+   * - 024
+     - ECO 1's stage: 32 cells cleared from clock wires, 299 nets found
+       open by the sign-off, routed again with guides, stopped in the fifth
+       route attempt
+     - +70.4 (first route, nets open)
+     -
+     - +4.6 (first route, nets open)
+     -
+     - 32 new markers after attempt 4
+     - +151 and +4 repair, 2 drivers sized
+     -
 
 Records
 -------
@@ -374,3 +385,6 @@ Records
 * ``023_eco1_stage.rst``: ECO 1's stage, 155 cells, stopped on a new hold
   buffer under a held clock wire, and the empty list of clock leaves to
   route again.
+* ``024_eco1_route.rst``: cells moved from under held clock wires, drivers
+  sized for slew on the routed database, 299 nets that the route skipped for
+  want of guides, and ECO 1's route again with every net guided.

@@ -53,8 +53,8 @@ The base is signed off. `make signoff RECORD=1` from an empty build folder
 (run 021, commit 816b03c, 3 hours 48 minutes on 8 threads) ended SIGNOFF
 PASS for `pab`, with the outline goal. Every own check passed except clock
 slew at the leaf buffers, which stays a pending row after three failed
-fixes, so the target itself exits with an error. The ECO revisions are not
-routed (see ECO revisions), and release 1.0 is not declared.
+fixes, so the target itself exits with an error. Neither ECO revision is
+signed off yet (see ECO revisions), and release 1.0 is not declared.
 
 Closed:
 
@@ -106,9 +106,13 @@ Open:
   the worst net is already a BUFx24, so the far wire sets the slew. The
   sign-off's own clock check, at the registers, passes.
 * Run 021 ran at commit 816b03c. Later commits change the ECO revisions'
-  scripts and the `signoff` target, which now goes on to both revisions,
-  but none of the base's stage inputs, which the stamps compare by content.
-  A `make signoff` at this commit has not been run.
+  scripts and the `signoff` target, which now goes on to both revisions.
+  Of the base's stage inputs only `flow/eco_slew.tcl` changed (commit
+  672fc38): it now takes its input names from the environment, with the old
+  names as default, so a `make` in an existing build redoes the base's slew
+  step. Run by hand on run 021's routed database with both modes, the new
+  script wrote a database identical to run 021's byte for byte. A `make
+  signoff` at this commit has not been run.
 * The ECO's release step names every net of a report at once, so a marker on
   a held net hides a marker on a new net alone, and in run 018 that cost one
   route attempt. A rule with a margin for each marker (commit b1c1d30) was
@@ -131,9 +135,23 @@ Open:
   The throughput and latency goals need two lanes, so `LANES` stays 2.
 * The parabolic interpolation on squared magnitudes is biased toward the
   nearest lag (specification, section Magnitude and peak).
-* ECO route: a new cell that legalization puts under a held clock wire
-  cannot be reached, and the release step never frees a clock net (run
-  023). New cells must be kept clear of held clock wires before the route.
+* ECO 1's layout is not signed off (run 024). Its third pass, with every net
+  given guides, was stopped for time after its fifth route attempt. The
+  attempts left 29, 1 and 6 router violations; the fourth and fifth routed
+  clean, but the check of the whole layout then found 32 and 2 new markers.
+  Most of the 32 were held signal wires over the obstructions of new flip-
+  flops that the clear step had moved, which the router does not report. The
+  clear step, and the netlist change's placement, should release the held
+  wires over a new or moved cell before the route. The ECO's route loop
+  routes all its nets again in each attempt, 23 to 27 minutes on 8 threads.
+  The drive stage, slew step, GDS and sign-off have not run on the guided
+  route.
+* ECO 2's stage has not run on ECO 1's final layout. Its netlist change ran
+  once on run 024's layout with open nets, as a trial of the step (205
+  cells added, 17 removed, 372 nets to route), and its repair, and so its
+  margin of 45 instances (review row E-5), is untested. The `lock_status`
+  path has only its placement estimate, and the ECO revision's views are
+  not written.
 * A mutant of `pab_eco2`'s draw survives: `state == LOG` stuck at 1 in
   `u_regs.finish` (`rtl/pab_regs.sv:223`, base RTL). `u_regs` raises
   `log_req` only as it enters `LOG` and drops it only as `finish` leaves
@@ -161,8 +179,8 @@ model with its tests, the RTL, the testbench with its new cases, and
 
 | Revision | Model tests | Function checks in its tree | Netlist change | Layout |
 |---|---|---|---|---|
-| `pab_eco1`, peak qualification | 58 pass | design, bench (12 runs), coverage and mutants pass; interval 1,024 cycles, latency 1,162 | 151 cells added (32 flip-flops, 22 cells sized for their load, 3 buffers), none moved; equiv and rtl pass on it | repair 4 hold buffers (155 cells in all); route stopped on one short (run 023) |
-| `pab_eco2`, scheduler priority | 77 pass | design, bench (12 runs), coverage and mutants pass; interval 1,024 cycles, latency 1,162 | 205 cells added (35 flip-flops) on ECO 1's change, none moved; equiv and rtl pass on it | not routed |
+| `pab_eco1`, peak qualification | 58 pass | design, bench (12 runs), coverage and mutants pass; interval 1,024 cycles, latency 1,162 | 151 cells added (32 flip-flops, 22 cells sized for their load, 3 buffers), none moved; equiv and rtl pass on it | repair 4 hold buffers (155 cells in all); routed in run 024 with 299 nets left open, routed again (run 024, see Open) |
+| `pab_eco2`, scheduler priority | 77 pass | design, bench (12 runs), coverage and mutants pass; interval 1,024 cycles, latency 1,162 | 205 cells added (35 flip-flops) on ECO 1's change, none moved; equiv and rtl pass on it | not run on ECO 1's final layout |
 
 The function checks are `signoff run signoff/pab_eco1.toml --only
 lock,design,bench,coverage,mutants` (and `pab_eco2`) inside each tree at
@@ -179,12 +197,23 @@ new driver for its load, splices each ECO's flip-flops into one chain as a
 single run, and marks the routed pass-through and port nets dont_touch for
 the repair. In run 023 ECO 1's repair then added only 4 hold buffers, 155
 cells in all with none moved. Its route stalled on one short between a new
-hold buffer's pin and a held clock wire, which the release step cannot free,
-and was stopped (`runs/023_eco1_stage.rst`). The same run showed that the
-clock leaves that gained flip-flops were never routed again, which commit
-1c5cce2 fixes. ECO 2's repair has not run, so its margin of 45 instances
-(review row E-5) is not yet tested. Neither revision has been routed or
-signed off, and release 1.0 is not declared.
+hold buffer's pin and a held clock wire, which the release step cannot free
+(`runs/023_eco1_stage.rst`).
+
+Run 024 added three revision-only steps around the ECO's route. Between
+repair and route, `flow/eco_clear.py` moves each new or resized cell whose
+pin lies within 18 nm of a held clock wire on M1 or M2 to the nearest clear
+site (32 of ECO 1's 155 cells), and `flow/eco_clear.tcl` routes the design
+globally so that every net to route has guides, and fails otherwise. After
+the route, `flow/eco_drive.tcl` gives a driver that the route left over the
+slew limit the smallest stronger drive that keeps its nets under 256 ps,
+and routes its nets again with the same loop (two INVx1 of the base that had
+gained far ECO 1 loads). The guides came last: the sign-off found 299 of
+ECO 1's nets without a wire, since the netlist change clears their guides
+and the router passes over a net without guides in silence, so the first
+route's clean result had left them out, as had run 023's
+(`runs/024_eco1_route.rst`). Neither revision is signed off, and release
+1.0 is not declared.
 
 ## Layout of the repository
 
@@ -232,4 +261,5 @@ route 12, detailed route 38, the ECO stage 126 (four route attempts on FIXED
 wiring), the slew step 4, fill and GDS 3, then 21 for the sign-off command
 beside the views and own checks, 3 hours 48 minutes in all. Each ECO
 revision adds its own netlist change, ECO stage and sign-off, which have not
-run to the end.
+run to the end. ECO 1's route loop took 23 to 27 minutes an attempt in run
+024.
