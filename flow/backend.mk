@@ -72,7 +72,7 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco
 		elif grep -q 'detailed route left [0-9]* violations\|check of the routed layout found' $(LOGS)/10_eco_$$attempt.log; then \
 			cp $(BUILD)/reports/10_eco_drc.rpt $(BUILD)/reports/10_eco_drc_$$attempt.rpt; \
 			echo "route attempt $$attempt: $$(grep -c '^[[:space:]]*bbox' $(BUILD)/reports/10_eco_drc_$$attempt.rpt) violations left"; \
-			ECO_STEP=release ECO_DRC=$(BUILD)/reports/10_eco_drc_$$attempt.rpt $(BACKEND) flow/eco.tcl \
+			$(call ECO_KEEP_ROUTED,$(BUILD)) ECO_STEP=release ECO_DRC=$(BUILD)/reports/10_eco_drc_$$attempt.rpt $(BACKEND) flow/eco.tcl \
 				> $(LOGS)/10_eco_release_$$attempt.log 2>&1 || exit 1; \
 		else \
 			tail -n 5 $(LOGS)/10_eco_$$attempt.log; exit 1; \

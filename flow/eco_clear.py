@@ -1,10 +1,16 @@
-"""Finds new and resized cells of an ECO revision whose signal pins lie under a held clock wire, and the nearest free
-site for each where they do not (run with openroad -python).
+"""Finds new and resized cells of an ECO revision whose signal pins or obstructions lie under a held clock wire, and
+the nearest free site for each where they do not, then the held signal wires that cross any new, resized or moved
+cell (run with openroad -python).
 
 The ECO route holds every clock wire as it was, and the router cannot take a pin's access past one: in run 023 a
 new hold buffer that legalization had put under the held M2 wire of a clock leaf kept one short through every
 attempt. This step runs between the repair and the route. It writes the moves as a table (cell, x, y, orientation
 in database units) that flow/eco_clear.tcl applies, and fails when a cell has no clear site within reach.
+
+Held signal wires that run over a new cell's pins or obstructions are shorts that the router does not report: in
+run 024 the check of the routed layout found 21 of them, held M2 wires across the M2 obstructions of new
+flip-flops, one route attempt at a time. Their nets are listed here, one a line, and flow/eco_clear.tcl removes
+their wires so that the ECO route takes them again.
 """
 
 import argparse
@@ -64,21 +70,9 @@ def clock_shapes(block, rerouted):
     for net in block.getNets():
         if net.getSigType() != "CLOCK" or net.getWire() is None or net.getName() in rerouted:
             continue
-        paths = odb.dbWirePathItr()
-        path = odb.dbWirePath()
-        path_shape = odb.dbWirePathShape()
-        paths.begin(net.getWire())
-        while paths.getNextPath(path):
-            while paths.getNextShape(path_shape):
-                shape = path_shape.shape
-                if shape.isVia():
-                    via = shape.getTechVia() or shape.getVia()
-                    layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
-                else:
-                    layers = {shape.getTechLayer().getName()}
-                if layers & {"M1", "M2"}:
-                    index.add((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), net.getName())
-                    count += 1
+        for layers, box in wire_shapes(net):
+            index.add(box, (net.getName(), frozenset(layers)))
+            count += 1
     # The router's patches are short stubs at a via or a pin, inside the path shapes' reach, so the bloated test
     # on the paths covers them.
     return index, count
@@ -98,6 +92,49 @@ def master_pins(master):
     return pins
 
 
+def master_obstructions(master):
+    """Boxes of the master's obstructions on M1, V1 and M2 with their layer, in the master's own coordinates"""
+    return [(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            for box in master.getObstructions()
+            if box.getTechLayer() is not None and box.getTechLayer().getName() in ("M1", "V1", "M2")]
+
+
+def master_shapes(master):
+    """Signal pins on M1 and obstructions on M1, V1 and M2, each with the wire layers that it conflicts with: a pin
+    with a wire on M1 or M2 over it (no access), an obstruction with a wire or via enclosure on its layer, and a V1
+    obstruction with a V1 via."""
+    shapes = [(("M1", "M2"), box) for _, box in master_pins(master)]
+    for layer, box in master_obstructions(master):
+        shapes.append(({"M1": ("M1",), "V1": ("V1",), "M2": ("M2",)}[layer], box))
+    return shapes
+
+
+def shape_layers(shape):
+    """Layers of a wire shape: its routing layer, or a via's cut and both enclosure layers"""
+    if shape.isVia():
+        via = shape.getTechVia() or shape.getVia()
+        bottom, top = via.getBottomLayer().getName(), via.getTopLayer().getName()
+        cut = {("M1", "M2"): "V1", ("M2", "M3"): "V2"}.get((bottom, top), "")
+        return {bottom, top, cut}
+    return {shape.getTechLayer().getName()}
+
+
+def wire_shapes(net):
+    """Boxes of a net's wire shapes on M1 or M2, vias with a layer on either included, each with its layers"""
+    shapes = []
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths.begin(net.getWire())
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            layers = shape_layers(shape)
+            if layers & {"M1", "M2"}:
+                shapes.append((layers, (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    return shapes
+
+
 def placed(master, x, y, orient, box):
     """A master box placed with its bounding box's lower left corner at (x, y)"""
     width, height = master.getWidth(), master.getHeight()
@@ -113,8 +150,9 @@ def placed(master, x, y, orient, box):
 
 def conflicts(master, x, y, orient, clocks):
     found = set()
-    for _, box in master_pins(master):
-        found |= clocks.hits(bloat(placed(master, x, y, orient, box), CLEARANCE))
+    for layers, box in master_shapes(master):
+        found |= {name for name, wire_layers in clocks.hits(bloat(placed(master, x, y, orient, box), CLEARANCE))
+                  if wire_layers & set(layers)}
     return found
 
 
@@ -123,6 +161,8 @@ def main():
     parser.add_argument("--start", required=True, help="the revision's start layout (its predecessor's final)")
     parser.add_argument("--database", required=True, help="the repaired, unrouted database")
     parser.add_argument("--moves", required=True)
+    parser.add_argument("--release", required=True,
+                        help="the held signal nets whose wires cross a new, resized or moved cell, one a line")
     parser.add_argument("--report", required=True)
     parser.add_argument("--clock-reroute", required=True,
                         help="the clock leaves that gained flip-flops, one a line, which the ECO routes again")
@@ -133,8 +173,13 @@ def main():
     start = load(arguments.start)
     block = load(arguments.database)
     before = {inst.getName(): inst.getMaster().getName() for inst in start.getInsts()}
+    placed_before = {inst.getName(): (*inst.getLocation(), inst.getOrient()) for inst in start.getInsts()}
     candidates = [inst for inst in block.getInsts()
                   if before.get(inst.getName()) != inst.getMaster().getName()]
+    # Cells that the netlist change or the repair moved, besides the new and resized ones
+    shifted = [inst for inst in block.getInsts()
+               if before.get(inst.getName()) == inst.getMaster().getName()
+               and placed_before[inst.getName()] != (*inst.getLocation(), inst.getOrient())]
     if not candidates:
         sys.exit("eco_clear: no new or resized cell in the database")
 
@@ -246,14 +291,47 @@ def main():
                       f"({location[0] / units:.3f}, {location[1] / units:.3f}) {inst.getOrient()} -> "
                       f"({x / units:.3f}, {y / units:.3f}) {row['orient']}, {distance / units:.3f} um")
 
+    # Held signal wires across a changed cell where it will stand
+    final = {inst.getName(): (*inst.getLocation(), inst.getOrient()) for inst in candidates + shifted}
+    for name, x, y, orient in moves:
+        final[name] = (x, y, orient)
+    cells = ShapeIndex()
+    cell_shapes = 0
+    for inst in candidates + shifted:
+        x, y, orient = final[inst.getName()]
+        for layers, box in master_shapes(inst.getMaster()):
+            cells.add(bloat(placed(inst.getMaster(), x, y, orient, box), CLEARANCE), (inst.getName(), layers))
+            cell_shapes += 1
+    released = {}
+    wired = 0
+    for net in block.getNets():
+        if net.isSpecial() or net.getWire() is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        wired += 1
+        crossed = set()
+        for layers, box in wire_shapes(net):
+            crossed |= {name for name, cell_layers in cells.hits(box) if layers & set(cell_layers)}
+        if crossed:
+            released[net.getName()] = sorted(crossed)
+    if wired == 0:
+        sys.exit("eco_clear: no wired signal net was read")
+
     with open(arguments.moves, "w") as table:
         for name, x, y, orient in moves:
             table.write(f"{name} {x} {y} {orient}\n")
+    with open(arguments.release, "w") as table:
+        for name in sorted(released):
+            table.write(f"{name}\n")
     with open(arguments.report, "w") as text:
-        text.write(f"new or resized cells {len(candidates)}, clock shapes on M1 and M2 {shape_count}\n")
+        text.write(f"new or resized cells {len(candidates)}, moved cells {len(shifted)}, "
+                   f"clock shapes on M1 and M2 {shape_count}\n")
         text.write(f"cells under a clock wire moved {len(moves)}\n")
         for line in report:
             text.write(line + "\n")
+        text.write(f"held signal nets {wired}, crossing a new, resized or moved cell ({cell_shapes} shapes) "
+                   f"{len(released)}\n")
+        for name in sorted(released):
+            text.write(f"  {name}: {' '.join(released[name])}\n")
     print(open(arguments.report).read(), end="")
 
 

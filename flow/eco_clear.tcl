@@ -1,7 +1,8 @@
 # pab ECO revisions: moves new and resized cells from under held clock wires before the ECO route
 #
-# flow/eco_clear.py chose each move. Here the moves are applied, any wire left on the moved cells' nets is removed,
-# the placement is checked, and every net gets new guides.
+# flow/eco_clear.py chose each move and listed the held signal nets whose wires cross a new, resized or moved cell.
+# Here the moves are applied, any wire left on the moved cells' nets and on the listed nets is removed, the
+# placement is checked, and every net gets new guides.
 
 set build_dir $::env(BUILD_DIR)
 set database $build_dir/10_2_eco_unrouted.odb
@@ -40,6 +41,21 @@ foreach move $moves {
     }
 }
 
+set crossing 0
+set table [open $::env(ECO_CLEAR_RELEASE)]
+foreach line [split [read $table] \n] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { error "no net $name" }
+    if {[$net getSigType] eq "CLOCK" || [$net isSpecial]} { error "$name is not a signal net" }
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr crossing
+}
+close $table
+
 # Guides
 # The netlist change clears the guides of every net that it rewires, and the detailed router passes over a net
 # without guides without a message (run 024: 299 nets left open). An incremental global route takes only the nets
@@ -56,5 +72,6 @@ foreach net [$block getNets] {
 if {[llength $unguided] > 0} {
     error "[llength $unguided] nets to route have no guides, such as [lrange $unguided 0 4]"
 }
-puts "ECO clear: [llength $moves] cells moved from under clock wires, $unwired wires removed"
+puts "ECO clear: [llength $moves] cells moved from under clock wires, $unwired wires removed from their nets,\
+    $crossing wires removed that crossed a new, resized or moved cell"
 write_db $database

@@ -75,16 +75,24 @@ $(STAMPS)/netlist: $(BUILD)/1_synth.odb FORCE
 export ECO_CLOCK_REROUTE := $(CURDIR)/$(BUILD)/reports/9_netlist_clock_nets.txt
 CLOCK_WIRES_FROM := $(REVISION_FROM)/final.odb
 
-# Between repair and route, new and resized cells whose pins lie under a held clock wire move to the nearest clear
-# site, since the router cannot take a pin's access past a held wire (run 023).
+# Between repair and route, new and resized cells whose pins or obstructions lie under a held clock wire move to the
+# nearest clear site, since the router cannot take a pin's access past a held wire (run 023), and the held signal
+# wires that cross a new, resized or moved cell are removed, since the router does not report those shorts (run 024).
 ECO_CLEAR_INPUTS := flow/eco_clear.py flow/eco_clear.tcl
 ECO_CLEAR = openroad -python flow/eco_clear.py --start $(REVISION_FROM)/final.odb \
 		--database $(BUILD)/10_2_eco_unrouted.odb --clock-reroute $(ECO_CLOCK_REROUTE) \
-		--moves $(BUILD)/reports/10_eco_clear_moves.txt --report $(BUILD)/reports/10_eco_clear.txt \
+		--moves $(BUILD)/reports/10_eco_clear_moves.txt --release $(BUILD)/reports/10_eco_clear_release.txt \
+		--report $(BUILD)/reports/10_eco_clear.txt \
 		> $(LOGS)/10_eco_clear.log 2>&1 || { tail -n 5 $(LOGS)/10_eco_clear.log; exit 1; }; \
-	ECO_CLEAR_MOVES=$(BUILD)/reports/10_eco_clear_moves.txt $(BACKEND) flow/eco_clear.tcl \
-		>> $(LOGS)/10_eco_clear.log 2>&1 || { tail -n 5 $(LOGS)/10_eco_clear.log; exit 1; }; \
-	cat $(BUILD)/reports/10_eco_clear.txt
+	ECO_CLEAR_MOVES=$(BUILD)/reports/10_eco_clear_moves.txt ECO_CLEAR_RELEASE=$(BUILD)/reports/10_eco_clear_release.txt \
+		$(BACKEND) flow/eco_clear.tcl >> $(LOGS)/10_eco_clear.log 2>&1 || { tail -n 5 $(LOGS)/10_eco_clear.log; exit 1; }; \
+	head -n 3 $(BUILD)/reports/10_eco_clear.txt; tail -n +4 $(BUILD)/reports/10_eco_clear.txt | grep -m 1 '^held signal nets'
+
+# A route attempt that leaves violations, or whose layout the check finds new markers in, is kept: the release then
+# removes the wires around each violation from the routed layout, and the next attempt routes only those nets. The
+# base starts each attempt again from its unrouted database. Run 024 rerouted all of ECO 1's nets in every attempt,
+# about 25 minutes each, and each attempt left new violations elsewhere.
+ECO_KEEP_ROUTED = cp $(1)/10_eco.odb $(1)/10_2_eco_unrouted.odb;
 
 # A driver that the route leaves over the slew limit takes a stronger drive, and its nets are routed again by the
 # ECO's route loop in a folder of their own, against the same start markers and timing (run 024).
@@ -117,7 +125,7 @@ $(BUILD)/10_eco_drive.odb: $(STAMPS)/eco_drive
 		elif grep -q 'detailed route left [0-9]* violations\|check of the routed layout found' $$log; then \
 			cp $(DRIVE)/reports/10_eco_drc.rpt $(DRIVE)/reports/10_eco_drc_$$attempt.rpt; \
 			echo "drive route attempt $$attempt: $$(grep -c '^[[:space:]]*bbox' $(DRIVE)/reports/10_eco_drc_$$attempt.rpt) violations left"; \
-			ECO_STEP=release ECO_DRC=$(DRIVE)/reports/10_eco_drc_$$attempt.rpt $(DRIVE_SESSION) flow/eco.tcl \
+			$(call ECO_KEEP_ROUTED,$(DRIVE)) ECO_STEP=release ECO_DRC=$(DRIVE)/reports/10_eco_drc_$$attempt.rpt $(DRIVE_SESSION) flow/eco.tcl \
 				> $(LOGS)/10_eco_drive_release_$$attempt.log 2>&1 || exit 1; \
 		else \
 			tail -n 5 $$log; exit 1; \
