@@ -71,6 +71,7 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco
 			ECO_STEP=release ECO_PIN="$$pin" $(BACKEND) flow/eco.tcl > $(LOGS)/10_eco_release_$$attempt.log 2>&1 || exit 1; \
 		elif grep -q 'detailed route left [0-9]* violations\|check of the routed layout found' $(LOGS)/10_eco_$$attempt.log; then \
 			cp $(BUILD)/reports/10_eco_drc.rpt $(BUILD)/reports/10_eco_drc_$$attempt.rpt; \
+			$(call ECO_SET_ASIDE,$(BUILD),$(LOGS)/10_eco_$$attempt.log) \
 			echo "route attempt $$attempt: $$(grep -c '^[[:space:]]*bbox' $(BUILD)/reports/10_eco_drc_$$attempt.rpt) violations left"; \
 			$(call ECO_KEEP_ROUTED,$(BUILD)) ECO_STEP=release ECO_DRC=$(BUILD)/reports/10_eco_drc_$$attempt.rpt $(BACKEND) flow/eco.tcl \
 				> $(LOGS)/10_eco_release_$$attempt.log 2>&1 || exit 1; \

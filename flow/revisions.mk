@@ -78,7 +78,7 @@ CLOCK_WIRES_FROM := $(REVISION_FROM)/final.odb
 # Between repair and route, new and resized cells whose pins or obstructions lie under a held clock wire move to the
 # nearest clear site, since the router cannot take a pin's access past a held wire (run 023), and the held signal
 # wires that cross a new, resized or moved cell are removed, since the router does not report those shorts (run 024).
-ECO_CLEAR_INPUTS := flow/eco_clear.py flow/eco_clear.tcl
+ECO_CLEAR_INPUTS := flow/eco_clear.py flow/eco_clear.tcl flow/eco_markers.py
 ECO_CLEAR = openroad -python flow/eco_clear.py --start $(REVISION_FROM)/final.odb \
 		--database $(BUILD)/10_2_eco_unrouted.odb --clock-reroute $(ECO_CLOCK_REROUTE) \
 		--moves $(BUILD)/reports/10_eco_clear_moves.txt --release $(BUILD)/reports/10_eco_clear_release.txt \
@@ -94,6 +94,15 @@ ECO_CLEAR = openroad -python flow/eco_clear.py --start $(REVISION_FROM)/final.od
 # about 25 minutes each, and each attempt left new violations elsewhere.
 ECO_KEEP_ROUTED = cp $(1)/10_eco.odb $(1)/10_2_eco_unrouted.odb;
 
+# A new marker of the check that the router made again unchanged, after its nets were released and routed once
+# more, is set aside for the sign-off's DRC (flow/eco_markers.py, run 025), and the loop ends when none is left.
+ECO_SET_ASIDE = if grep -q 'check of the routed layout found' $(2); then \
+		python3 flow/eco_markers.py --reports $(1)/reports --attempt $$attempt >> $(1)/reports/10_eco_violations.txt \
+			|| exit 1; \
+		tail -n 1 $(1)/reports/10_eco_violations.txt; \
+		[ -s $(1)/reports/10_eco_drc_$$attempt.rpt ] || { echo "route attempt $$attempt: every new marker set aside"; break; }; \
+	fi;
+
 # A driver that the route leaves over the slew limit takes a stronger drive, and its nets are routed again by the
 # ECO's route loop in a folder of their own, against the same start markers and timing (run 024).
 DRIVE := $(BUILD)/drive
@@ -104,6 +113,8 @@ $(BUILD)/10_eco_drive.odb: $(STAMPS)/eco_drive
 	mkdir -p $(DRIVE)/reports
 	cp $(BUILD)/reports/10_eco_check_start.rpt $(BUILD)/reports/10_eco_before_func.txt \
 		$(BUILD)/reports/10_eco_before_shift.txt $(DRIVE)/reports/
+	[ ! -f $(BUILD)/reports/10_eco_check_accepted.rpt ] || \
+		cp $(BUILD)/reports/10_eco_check_accepted.rpt $(DRIVE)/reports/
 	ECO_DRIVE_FROM=$(BUILD)/10_eco.odb ECO_DRIVE_SPEF=$(BUILD)/10_eco_after.spef $(DRIVE_SESSION) flow/eco_drive.tcl \
 		> $(LOGS)/10_eco_drive.log 2>&1 || { tail -n 5 $(LOGS)/10_eco_drive.log; exit 1; }
 	cp $(DRIVE)/reports/10_eco_drive.txt $(BUILD)/reports/10_eco_drive.txt
@@ -124,6 +135,7 @@ $(BUILD)/10_eco_drive.odb: $(STAMPS)/eco_drive
 				|| exit 1; \
 		elif grep -q 'detailed route left [0-9]* violations\|check of the routed layout found' $$log; then \
 			cp $(DRIVE)/reports/10_eco_drc.rpt $(DRIVE)/reports/10_eco_drc_$$attempt.rpt; \
+			$(call ECO_SET_ASIDE,$(DRIVE),$$log) \
 			echo "drive route attempt $$attempt: $$(grep -c '^[[:space:]]*bbox' $(DRIVE)/reports/10_eco_drc_$$attempt.rpt) violations left"; \
 			$(call ECO_KEEP_ROUTED,$(DRIVE)) ECO_STEP=release ECO_DRC=$(DRIVE)/reports/10_eco_drc_$$attempt.rpt $(DRIVE_SESSION) flow/eco.tcl \
 				> $(LOGS)/10_eco_drive_release_$$attempt.log 2>&1 || exit 1; \
@@ -143,7 +155,7 @@ $(BUILD)/10_eco_drive.odb: $(STAMPS)/eco_drive
 
 $(STAMPS)/eco_drive: $(BUILD)/10_eco.odb FORCE
 	@$(STAMP) $@ $< $(BUILD)/10_eco_after.spef $(BUILD)/reports/10_eco_check_start.rpt flow/load.tcl \
-		flow/eco_drive.tcl flow/eco.tcl constraints/pab_func.sdc constraints/pab_shift.sdc scripts/compare_clock_wires.py \
+		flow/eco_drive.tcl flow/eco.tcl flow/eco_markers.py constraints/pab_func.sdc constraints/pab_shift.sdc scripts/compare_clock_wires.py \
 		--text "threads $(BACKEND_CORES)"
 
 # Own checks of the revision's final layout
