@@ -172,7 +172,7 @@ test-check-stage: $(BUILD)/5_2_scan_stitch.odb
 
 .PHONY: test-model bench function
 test-model:
-	python3 -m pytest -q tests/test_model*.py
+	python3 -m pytest -q tests/test_model*.py tests/test_flow*.py
 	python3 model/gen_cases.py --check
 
 # Every run of the bench, and pilot_load at one lane
