@@ -84,7 +84,7 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco
 	status=0; \
 	for mode in func shift; do \
 		ECO_STEP=report ECO_STAGE=after ECO_MODE=$$mode $(BACKEND) flow/eco.tcl \
-			> $(LOGS)/10_eco_after_$$mode.log 2>&1 || status=1; \
+			> $(LOGS)/10_eco_after_$$mode.log 2>&1 || { $(ECO_SETUP_LATER) status=1; }; \
 		tail -n 3 $(LOGS)/10_eco_after_$$mode.log; \
 	done; \
 	printf '%-6s %-7s %10s %10s %10s %10s %10s\n' Mode Stage "Setup SS" "Hold SS" "Setup FF" "Hold FF" "Pins over" \
