@@ -128,6 +128,8 @@ $(BUILD)/10_eco_drive.odb: $(STAMPS)/eco_drive
 	cp $(DRIVE)/reports/10_eco_drive.txt $(BUILD)/reports/10_eco_drive.txt
 	cat $(BUILD)/reports/10_eco_drive.txt
 	if [ ! -f $(DRIVE)/10_2_eco_unrouted.odb ]; then \
+		awk '$$3 < 0 || $$5 < 0 { print "FAIL " $$1 " setup after the ECO: " $$3 " ps at SS, " $$5 " ps at FF"; bad = 1 } \
+			END { exit bad }' $(BUILD)/reports/10_eco_after_func.txt $(BUILD)/reports/10_eco_after_shift.txt || exit 1; \
 		cp $(BUILD)/10_eco_after.spef $(BUILD)/10_eco_drive_after.spef && cp $(BUILD)/10_eco.odb $@; \
 		exit; \
 	fi; \
