@@ -340,6 +340,18 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - +151 and +4 repair, 2 drivers sized
      -
 
+   * - 025
+     - ECO 1's stage with held wires cleared from new cells, routed in three
+       attempts and the drive stage's two; stopped on setup after the drive
+       stage
+     - -3.8 (after drive stage)
+     -
+     - +4.7
+     -
+     - 0 left, 10 check markers set aside
+     - +155, 3 drivers sized
+     -
+
 Records
 -------
 
@@ -388,3 +400,7 @@ Records
 * ``024_eco1_route.rst``: cells moved from under held clock wires, drivers
   sized for slew on the routed database, 299 nets that the route skipped for
   want of guides, and ECO 1's route again with every net guided.
+* ``025_eco1_clear.rst``: held signal wires cleared off new cells before
+  the route, route attempts that keep their result, check markers the
+  router made again set aside, and ECO 1 at -3.8 ps of setup after its
+  drive stage.

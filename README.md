@@ -135,17 +135,23 @@ Open:
   The throughput and latency goals need two lanes, so `LANES` stays 2.
 * The parabolic interpolation on squared magnitudes is biased toward the
   nearest lag (specification, section Magnitude and peak).
-* ECO 1's layout is not signed off (run 024). Its third pass, with every net
-  given guides, was stopped for time after its fifth route attempt. The
-  attempts left 29, 1 and 6 router violations; the fourth and fifth routed
-  clean, but the check of the whole layout then found 32 and 2 new markers.
-  Most of the 32 were held signal wires over the obstructions of new flip-
-  flops that the clear step had moved, which the router does not report. The
-  clear step, and the netlist change's placement, should release the held
-  wires over a new or moved cell before the route. The ECO's route loop
-  routes all its nets again in each attempt, 23 to 27 minutes on 8 threads.
-  The drive stage, slew step, GDS and sign-off have not run on the guided
-  route.
+* ECO 1's layout is not signed off (run 025, commits db697db to fb4c194).
+  Its route now converges: the clear step removes the held signal wires
+  that cross a new, resized or moved cell (305 nets) before the route, a
+  route attempt keeps its result so that the next one routes only the nets
+  released around what is left, and a check marker that the router made
+  again unchanged after its nets were released is set aside for the
+  sign-off's DRC (10 markers of end-of-line, spacing and corner rules; never
+  a short). Three route attempts and two of the drive stage left no
+  violation and no pin over the slew limit, with every other clock net wired
+  as before. Setup at SS in `func` is -3.8 ps after the drive stage, on
+  five lane 1 endpoints behind the core reset net that ECO 1's registers
+  joined and behind ECO 1's gate-enable logic, so the stage failed and the
+  slew step, GDS and sign-off did not run. Next: a revision step after the
+  drive stage that swaps cells on the failing paths to SLVT (same footprint,
+  no route). `repair_timing` on the routed database crashed in a trial.
+  One route attempt takes about 25 minutes on 8 threads however few nets it
+  routes, since the router's first two passes walk the whole die.
 * ECO 2's stage has not run on ECO 1's final layout. Its netlist change ran
   once on run 024's layout with open nets, as a trial of the step (205
   cells added, 17 removed, 372 nets to route), and its repair, and so its
@@ -212,8 +218,22 @@ gained far ECO 1 loads). The guides came last: the sign-off found 299 of
 ECO 1's nets without a wire, since the netlist change clears their guides
 and the router passes over a net without guides in silence, so the first
 route's clean result had left them out, as had run 023's
-(`runs/024_eco1_route.rst`). Neither revision is signed off, and release
-1.0 is not declared.
+(`runs/024_eco1_route.rst`).
+
+Run 025 (`runs/025_eco1_clear.rst`) changed the loop around ECO 1's route.
+The clear step also lists every held signal net whose M1 or M2 wire crosses
+a new, resized or moved cell's pins or obstructions and removes those wires
+before the global route (305 nets; run 024's check had found 21 such shorts,
+one attempt at a time, which the router does not report). In a revision a
+route attempt that leaves violations is kept, and the release works on its
+result. A new marker of the check that the router made again unchanged
+after its nets were released goes to `reports/10_eco_check_accepted.rpt`
+for the sign-off's DRC (`flow/eco_markers.py`, with tests in
+`tests/test_flow_eco_markers.py`): the start, which passed the sign-off's
+DRC, carries 989 markers of the check of the same kinds. The ECO stage's
+own after report now leaves setup to the drive stage, which fails on
+negative setup. Neither revision is signed off, and release 1.0 is not
+declared.
 
 ## Layout of the repository
 
@@ -244,7 +264,7 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests and vectors, then all bench runs and `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement with the stage check, `signoff run --early` on the placed database, and the floorplan check with its self-tests |
+| `make ci` | The test command: model tests, the ECO route loop's marker tests (`tests/test_flow*.py`) and vectors, then all bench runs and `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement with the stage check, `signoff run --early` on the placed database, and the floorplan check with its self-tests |
 | `make signoff` | Every stage to GDS, the IR feed points, the base's views and every own check beside the full `signoff run signoff/pab.toml`, then both ECO revisions with their sign-off and own checks and the ECO revision's views; fails if any of them fails. `RECORD=1` records each level's figures |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | Flow stages; each is redone only when the content of its inputs changes |
 | `make views` | Hand-off views of the base into `build/pab/views` (`make views-base` alone) and of `pab_eco2` into `build/pab_eco2/tree/build/pab/views`, each with `MANIFEST.txt` |
@@ -262,4 +282,6 @@ wiring), the slew step 4, fill and GDS 3, then 21 for the sign-off command
 beside the views and own checks, 3 hours 48 minutes in all. Each ECO
 revision adds its own netlist change, ECO stage and sign-off, which have not
 run to the end. ECO 1's route loop took 23 to 27 minutes an attempt in run
-024.
+024, and about 25 in run 025, where its ECO stage (before reports, repair,
+clear step and three attempts) took about 95 minutes and its drive stage
+about 55.
