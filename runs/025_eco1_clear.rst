@@ -144,8 +144,9 @@ which keeps the footprint and the wires, would give the few picoseconds
 without a route. Two trials on the drive stage's database, in scratch files:
 ``repair_timing -setup -match_cell_footprint`` with buffering, cloning and
 pin swaps off crashed (signal 11 in the global router's callback on
-``swapMaster``); a hand-written walk of the worst path did not yet name its
-cells (our script's fault, not finished). The next step is a revision stage
+``swapMaster``); a scratch script that swaps the slowest LVT cell of the
+worst path, read from the path report, also crashed with signal 11 in its
+first round, and its cause is not found. Neither changed the layout. The next step is a revision stage
 after the drive stage that swaps cells on the failing paths to SLVT, as the
 slew step does for drivers, with hold checked at FF.
 

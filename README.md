@@ -149,7 +149,8 @@ Open:
   joined and behind ECO 1's gate-enable logic, so the stage failed and the
   slew step, GDS and sign-off did not run. Next: a revision step after the
   drive stage that swaps cells on the failing paths to SLVT (same footprint,
-  no route). `repair_timing` on the routed database crashed in a trial.
+  no route). `repair_timing`, and a scratch swap script of ours, crashed in
+  trials on the routed database.
   One route attempt takes about 25 minutes on 8 threads however few nets it
   routes, since the router's first two passes walk the whole die.
 * ECO 2's stage has not run on ECO 1's final layout. Its netlist change ran
