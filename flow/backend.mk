@@ -84,7 +84,7 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco
 	status=0; \
 	for mode in func shift; do \
 		ECO_STEP=report ECO_STAGE=after ECO_MODE=$$mode $(BACKEND) flow/eco.tcl \
-			> $(LOGS)/10_eco_after_$$mode.log 2>&1 || { $(ECO_SETUP_LATER) status=1; }; \
+			> $(LOGS)/10_eco_after_$$mode.log 2>&1 || { $(call ECO_SETUP_LATER,$(LOGS)/10_eco_after_$$mode.log) status=1; }; \
 		tail -n 3 $(LOGS)/10_eco_after_$$mode.log; \
 	done; \
 	printf '%-6s %-7s %10s %10s %10s %10s %10s\n' Mode Stage "Setup SS" "Hold SS" "Setup FF" "Hold FF" "Pins over" \
@@ -98,8 +98,8 @@ $(STAMPS)/eco: $(BUILD)/$(ECO_START) FORCE
 		--text "threads $(BACKEND_CORES)"
 
 # Slew misses left after the route: each driver takes its cell's SLVT flavour, with no new wiring. A revision's
-# drivers are first sized on its routed database (flow/revisions.mk).
-ECO_SLEW_FROM := $(if $(REVISION),10_eco_drive,10_eco)
+# drivers are first sized on its routed database, and its setup misses then mended (flow/revisions.mk).
+ECO_SLEW_FROM := $(if $(REVISION),10_eco_setup,10_eco)
 
 $(BUILD)/10_eco_slew.odb: $(STAMPS)/eco_slew
 	rm -f $@

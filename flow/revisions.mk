@@ -104,12 +104,12 @@ ECO_SET_ASIDE = if grep -q 'check of the routed layout found' $(2); then \
 		[ -s $(1)/reports/10_eco_drc_$$attempt.rpt ] || { echo "route attempt $$attempt: every new marker set aside"; break; }; \
 	fi;
 
-# In a revision, setup after the route is judged after the drive stage, which times the layout again with the same
-# report and fails where setup is negative. Run 025's route left ECO 1 at -51.6 ps, on paths through a base INVx1
-# that the netlist change had given far loads and that the repair had timed without wire. Any other failure of the
-# report still fails the stage.
+# In a revision, setup after the route is judged by the setup stage, after the drive stage has sized the drivers
+# over the slew limit. Run 025's route left ECO 1 at -51.6 ps, on paths through a base INVx1 that the netlist change
+# had given far loads and that the repair had timed without wire, and the drive stage left it at -3.8 ps. The after
+# report's log is $(1); any other failure of that report still fails the stage.
 ECO_SETUP_LATER = grep -q '^Error: eco.tcl, [0-9]* [a-z]* setup at [a-z]* is [-0-9.]* ps after the ECO$$' \
-	$(LOGS)/10_eco_after_$$mode.log && echo "$$mode: setup is judged after the drive stage" ||
+	$(1) && echo "$$mode: setup is judged by the setup stage" ||
 
 # A driver that the route leaves over the slew limit takes a stronger drive, and its nets are routed again by the
 # ECO's route loop in a folder of their own, against the same start markers and timing (run 024).
@@ -128,8 +128,6 @@ $(BUILD)/10_eco_drive.odb: $(STAMPS)/eco_drive
 	cp $(DRIVE)/reports/10_eco_drive.txt $(BUILD)/reports/10_eco_drive.txt
 	cat $(BUILD)/reports/10_eco_drive.txt
 	if [ ! -f $(DRIVE)/10_2_eco_unrouted.odb ]; then \
-		awk '$$3 < 0 || $$5 < 0 { print "FAIL " $$1 " setup after the ECO: " $$3 " ps at SS, " $$5 " ps at FF"; bad = 1 } \
-			END { exit bad }' $(BUILD)/reports/10_eco_after_func.txt $(BUILD)/reports/10_eco_after_shift.txt || exit 1; \
 		cp $(BUILD)/10_eco_after.spef $(BUILD)/10_eco_drive_after.spef && cp $(BUILD)/10_eco.odb $@; \
 		exit; \
 	fi; \
@@ -157,7 +155,8 @@ $(BUILD)/10_eco_drive.odb: $(STAMPS)/eco_drive
 		2>&1 | tee $(BUILD)/reports/10_eco_drive_clock_wires.txt || exit 1; \
 	for mode in func shift; do \
 		ECO_STEP=report ECO_STAGE=after ECO_MODE=$$mode $(DRIVE_SESSION) flow/eco.tcl \
-			> $(LOGS)/10_eco_drive_after_$$mode.log 2>&1 || { tail -n 3 $(LOGS)/10_eco_drive_after_$$mode.log; exit 1; }; \
+			> $(LOGS)/10_eco_drive_after_$$mode.log 2>&1 || \
+			{ $(call ECO_SETUP_LATER,$(LOGS)/10_eco_drive_after_$$mode.log) { tail -n 3 $(LOGS)/10_eco_drive_after_$$mode.log; exit 1; }; }; \
 		tail -n 3 $(LOGS)/10_eco_drive_after_$$mode.log; \
 	done; \
 	cat $(DRIVE)/reports/10_eco_violations.txt >> $(BUILD)/reports/10_eco_drive.txt; \
@@ -167,6 +166,23 @@ $(STAMPS)/eco_drive: $(BUILD)/10_eco.odb FORCE
 	@$(STAMP) $@ $< $(BUILD)/10_eco_after.spef $(BUILD)/reports/10_eco_check_start.rpt flow/load.tcl \
 		flow/eco_drive.tcl flow/eco.tcl flow/eco_markers.py constraints/pab_func.sdc constraints/pab_shift.sdc scripts/compare_clock_wires.py \
 		--text "threads $(BACKEND_CORES)"
+
+# Paths still short of setup after the drive stage: their LVT cells take the SLVT flavour, which needs no new
+# wiring (flow/eco_setup.tcl). Each mode is a session of its own, the shift mode on the functional mode's result,
+# and the stage fails where setup stays negative or hold goes negative at either corner.
+$(BUILD)/10_eco_setup.odb: $(STAMPS)/eco_setup
+	rm -f $@ $(BUILD)/10_eco_setup_after.spef
+	for mode in func shift; do \
+		ECO_MODE=$$mode ECO_SETUP_FROM=$(BUILD)/10_eco_drive.odb ECO_SETUP_SPEF=$(BUILD)/10_eco_drive_after.spef \
+			$(BACKEND) flow/eco_setup.tcl > $(LOGS)/10_eco_setup_$$mode.log 2>&1 || \
+			{ tail -n 5 $(LOGS)/10_eco_setup_$$mode.log; exit 1; }; \
+	done
+	cat $(BUILD)/reports/10_eco_setup_func.txt $(BUILD)/reports/10_eco_setup_shift.txt
+	cp $(BUILD)/10_eco_drive_after.spef $(BUILD)/10_eco_setup_after.spef
+
+$(STAMPS)/eco_setup: $(BUILD)/10_eco_drive.odb FORCE
+	@$(STAMP) $@ $< $(BUILD)/10_eco_drive_after.spef flow/load.tcl flow/eco_setup.tcl constraints/pab_func.sdc \
+		constraints/pab_shift.sdc --text "threads $(BACKEND_CORES)"
 
 # Own checks of the revision's final layout
 REVISION_CHECKS := check-clock-slew check-pass-skew check-vt four-state scan-flush
