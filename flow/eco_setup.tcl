@@ -9,11 +9,13 @@
 # Each mode is judged in a session of its own, the shift mode on the functional mode's result.
 
 source flow/load.tcl
+source flow/eco_modules.tcl
 set ::clock_tree_built 1
 set reports $build_dir/reports
 set mode $::env(ECO_MODE)
 set spef $::env(ECO_SETUP_SPEF)
 read_db [expr {$mode eq "func" ? $::env(ECO_SETUP_FROM) : "$build_dir/10_eco_setup.odb"}]
+eco_add_module_levels
 foreach scene {slow fast} { read_spef -corner $scene $spef }
 read_sdc constraints/pab_$mode.sdc
 # The port loads that the SDC sets are timed wrongly until the parasitics are read again.

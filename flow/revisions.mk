@@ -111,8 +111,9 @@ ECO_SET_ASIDE = if grep -q 'check of the routed layout found' $(2); then \
 ECO_SETUP_LATER = grep -q '^Error: eco.tcl, [0-9]* [a-z]* setup at [a-z]* is [-0-9.]* ps after the ECO$$' \
 	$(1) && echo "$$mode: setup is judged by the setup stage" ||
 
-# A driver that the route leaves over the slew limit takes a stronger drive, and its nets are routed again by the
-# ECO's route loop in a folder of their own, against the same start markers and timing (run 024).
+# A driver that the route leaves over the slew limit takes a stronger drive, a hold path that the routed parasitics
+# show missing gets buffers (run 026), and their nets are routed again by the ECO's route loop in a folder of their
+# own, against the same start markers and timing (run 024).
 DRIVE := $(BUILD)/drive
 DRIVE_SESSION := PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(DRIVE) openroad -exit -no_init -threads $(BACKEND_CORES)
 
@@ -164,7 +165,8 @@ $(BUILD)/10_eco_drive.odb: $(STAMPS)/eco_drive
 
 $(STAMPS)/eco_drive: $(BUILD)/10_eco.odb FORCE
 	@$(STAMP) $@ $< $(BUILD)/10_eco_after.spef $(BUILD)/reports/10_eco_check_start.rpt flow/load.tcl \
-		flow/eco_drive.tcl flow/eco.tcl flow/eco_markers.py constraints/pab_func.sdc constraints/pab_shift.sdc scripts/compare_clock_wires.py \
+		flow/eco_drive.tcl flow/eco_modules.tcl flow/eco.tcl flow/eco_markers.py constraints/pab_func.sdc \
+		constraints/pab_shift.sdc constraints/pab_shift_ports.sdc scripts/compare_clock_wires.py \
 		--text "threads $(BACKEND_CORES)"
 
 # Paths still short of setup after the drive stage: their LVT cells take the SLVT flavour, which needs no new
@@ -181,8 +183,8 @@ $(BUILD)/10_eco_setup.odb: $(STAMPS)/eco_setup
 	cp $(BUILD)/10_eco_drive_after.spef $(BUILD)/10_eco_setup_after.spef
 
 $(STAMPS)/eco_setup: $(BUILD)/10_eco_drive.odb FORCE
-	@$(STAMP) $@ $< $(BUILD)/10_eco_drive_after.spef flow/load.tcl flow/eco_setup.tcl constraints/pab_func.sdc \
-		constraints/pab_shift.sdc --text "threads $(BACKEND_CORES)"
+	@$(STAMP) $@ $< $(BUILD)/10_eco_drive_after.spef flow/load.tcl flow/eco_setup.tcl flow/eco_modules.tcl \
+		constraints/pab_func.sdc constraints/pab_shift.sdc --text "threads $(BACKEND_CORES)"
 
 # Own checks of the revision's final layout
 REVISION_CHECKS := check-clock-slew check-pass-skew check-vt four-state scan-flush

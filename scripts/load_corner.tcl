@@ -1,5 +1,7 @@
 # A built layout at one corner and in one mode, for the checks of the clock trees
 
+source flow/eco_modules.tcl
+
 # One corner a session, as sign-off times them: with several loaded, the scenes' clock latencies can mix.
 proc load_corner {database spef corner mode} {
     suppress_message STA 1212
@@ -14,6 +16,8 @@ proc load_corner {database spef corner mode} {
     read_liberty $platform_dir/lib/NLDM/fakeram7_128x64.lib
     if {![file exists $database]} { error "no database $database" }
     read_db $database
+    # The levels of hierarchy that an ECO's cell names bring, so that their wires are read (flow/eco_modules.tcl)
+    eco_add_module_levels
 
     # Extracted parasitics where the stage wrote them, else the placement estimate
     if {$spef ne ""} {
