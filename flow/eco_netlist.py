@@ -21,6 +21,9 @@ from openroad import Design, Tech
 ROOT = Path(__file__).resolve().parents[1]
 PLATFORM_DIR = Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
 
+# Farthest that a new flop may sit from its clock leaf's driver (Manhattan, um)
+LEAF_REACH_UM = 12
+
 CELL_NAME = re.compile(r"^([A-Z0-9]+?)x(p?\d+(p\d+)?)f?_ASAP7_75t_(\w+)$")
 BUFFERS = {"BUF", "HB1", "HB2", "HB3", "HB4"}
 INVERTERS = {"INV", "CKINVDC"}
@@ -2388,6 +2391,7 @@ class Eco:
         targets = [(key, self.new_flops[key]) for key in self.new_registers]
         targets += [(key, self.start.insts[self.base_registers[key]]) for key in self.reclocked]
         self.flop_report = []
+        self.leaf_pulls = []
         runs = {}
         for key, inst in targets:
             # Leaf net of the nearest flop on the same clock gate or port, so the tree gains no buffer
@@ -2414,6 +2418,7 @@ class Eco:
             if key in self.reclocked:
                 self.flop_report.append((inst.getName(), wanted[1], leaf.getName(), "-", "-", "reclocked"))
                 continue
+            self.pull_to_leaf(inst, leaf)
 
             root = wanted[1] if wanted[0] == "P" else self.root_port(self.block.findInst(escaped(wanted[1])))
             runs.setdefault(root, []).append((inst, wanted[1], leaf.getName()))
@@ -2467,6 +2472,28 @@ class Eco:
             self.scan_edits.append(f"{len(run)} flops into chain {chain_index} as one run between {predecessor} and "
                                    f"{successor}: {run[0].getName()} ... {run[-1].getName()}, "
                                    f"{best[0] / self.dbu:.1f} um of added scan wire at the ends")
+
+    # A new flop farther than LEAF_REACH_UM from its leaf's driver moves toward the driver until it is that far, so
+    # that the leaf's wire stays as short as the tree builder's own leaves (whose sinks lie within about 10 um of their
+    # driver). In run 026 ECO 1's flops sat 20 to 50 um from u_fit's leaf 15 driver, whose clock pins then reached
+    # 73 ps at TT against the 60 ps limit; with the flops moved to 12 um the placement estimate fell from 63 to 37 ps.
+    # Legalization then finds them a free site.
+    def pull_to_leaf(self, inst, leaf):
+        driver = driver_iterm(leaf)
+        if driver is None:
+            raise EcoError(f"clock leaf {leaf.getName()} has no driver")
+        dx, dy = center(driver.getInst())
+        x, y = center(inst)
+        distance = abs(x - dx) + abs(y - dy)
+        reach = LEAF_REACH_UM * self.dbu
+        if distance <= reach:
+            return
+        scale = reach / distance
+        nx, ny = int(dx + (x - dx) * scale), int(dy + (y - dy) * scale)
+        box = inst.getMaster()
+        inst.setLocation(nx - box.getWidth() // 2, ny - box.getHeight() // 2)
+        self.estimate[inst.getName()] = inst.getLocation()
+        self.leaf_pulls.append((inst.getName(), leaf.getName(), distance / self.dbu))
 
     # Link of the given chains where a run from first to last (either way round) adds the least scan wire, between
     # two registers that are neither pass-through stages nor a synchronizer's stages
@@ -2696,6 +2723,9 @@ def write_report(eco, path, elapsed):
                                f"{'Chain (length)':<15} Place"]
     lines += [f"{name:<50} {clock:<40} {leaf:<48} {enable:<24} {chain:<15} {place}"
               for name, clock, leaf, enable, chain, place in eco.flop_report] + [""]
+    lines += [f"New flops moved to within {LEAF_REACH_UM} um of their clock leaf's driver", "",
+              f"{'Register':<50} {'Clock leaf':<48} {'Was um':>8}"]
+    lines += [f"{name:<50} {leaf:<48} {distance:8.1f}" for name, leaf, distance in eco.leaf_pulls] + [""]
     lines += ["Removed flops", ""] + [eco.base_registers[key] for key in eco.removed_registers] + [""]
     if eco.aligned:
         lines += ["Merged registers kept under the database's name (netlist: synthesized name -> database name)", ""]
@@ -2796,6 +2826,7 @@ def run_apply(arguments):
         eco.legalize()
     else:
         eco.flop_report = []
+        eco.leaf_pulls = []
         eco.displacement = []
         eco.sized = []
     tcl(design, "global_connect")
