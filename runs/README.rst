@@ -351,6 +351,29 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 0 left, 10 check markers set aside
      - +155, 3 drivers sized
      -
+   * - 026
+     - ECO 1 from the new setup stage to its first sign-off, SIGNOFF FAIL on
+       a hold miss and clock slew at new flip-flops that our timing read
+       without their wires, and a bench race; then stopped in the drive
+       stage's route (026b)
+     - +16.6 (sign-off)
+     -
+     - -10.4 (sign-off, FF)
+     -
+     - 0 (routing), 0 (deck)
+     - +155, 3 drivers sized, 2 cells swapped to SLVT
+     -
+   * - 027
+     - ECO 1 from its netlist change with new flops moved near their clock
+       leaf, ECO stage in four route attempts, drive stage in three, setup
+       stage; stopped in the slew step, not signed off
+     - +0.5 (after setup stage)
+     -
+     - +4.6
+     -
+     - 0 left, 4 check markers set aside
+     - +151 and +2 repair, 3 drivers sized, 1 hold buffer, 1 cell swapped to SLVT
+     -
 
 Records
 -------
@@ -404,3 +427,10 @@ Records
   the route, route attempts that keep their result, check markers the
   router made again set aside, and ECO 1 at -3.8 ps of setup after its
   drive stage.
+* ``026_eco1_setup.rst``: the setup stage's SLVT swaps, ECO 1's first
+  sign-off, the module level that our timing needed to read new cells'
+  wires, hold repair on the routed parasitics, the bench's presetn race, and
+  new flops moved toward their clock leaf's driver.
+* ``027_eco1_leaf.rst``: ECO 1 again from its netlist change, with new
+  flops within 12 um of their clock leaf's driver, through the setup stage
+  (+0.5 ps at SS); stopped before fill and sign-off.

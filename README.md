@@ -112,7 +112,10 @@ Open:
   names as default, so a `make` in an existing build redoes the base's slew
   step. Run by hand on run 021's routed database with both modes, the new
   script wrote a database identical to run 021's byte for byte. A `make
-  signoff` at this commit has not been run.
+  signoff` at this commit has not been run. The own checks' corner loader
+  (`scripts/load_corner.tcl`) now adds the module levels that an ECO's cell
+  names need (`flow/eco_modules.tcl`); on run 018's final layout it adds
+  none.
 * The ECO's release step names every net of a report at once, so a marker on
   a held net hides a marker on a new net alone, and in run 018 that cost one
   route attempt. A rule with a margin for each marker (commit b1c1d30) was
@@ -135,22 +138,29 @@ Open:
   The throughput and latency goals need two lanes, so `LANES` stays 2.
 * The parabolic interpolation on squared magnitudes is biased toward the
   nearest lag (specification, section Magnitude and peak).
-* ECO 1's layout is not signed off (run 025, commits db697db to fb4c194).
-  Its route now converges: the clear step removes the held signal wires
-  that cross a new, resized or moved cell (305 nets) before the route, a
-  route attempt keeps its result so that the next one routes only the nets
-  released around what is left, and a check marker that the router made
-  again unchanged after its nets were released is set aside for the
-  sign-off's DRC (10 markers of end-of-line, spacing and corner rules; never
-  a short). Three route attempts and two of the drive stage left no
-  violation and no pin over the slew limit, with every other clock net wired
-  as before. Setup at SS in `func` is -3.8 ps after the drive stage, on
-  five lane 1 endpoints behind the core reset net that ECO 1's registers
-  joined and behind ECO 1's gate-enable logic, so the stage failed and the
-  slew step, GDS and sign-off did not run. Next: a revision step after the
-  drive stage that swaps cells on the failing paths to SLVT (same footprint,
-  no route). `repair_timing`, and a scratch swap script of ours, crashed in
-  trials on the routed database.
+* ECO 1's layout is not signed off. Run 026 (commits c1a5cb4 and eec8a94,
+  `runs/026_eco1_setup.rst`) took it through a new setup stage, which gave
+  two LVT cells on the failing paths their SLVT flavour (setup +16.6 ps at
+  SS, equal in the sign-off), to its first sign-off: SIGNOFF FAIL on
+  `slack` (hold -10.4 ps at FF into a new flip-flop), `clocks` (9 clock pins
+  of new flip-flops over 60 ps at TT, up to 73.4 ps) and `gatesim` (a race
+  in the ECO bench's `apb_reset`, seed 2), with `eco_instances` 155 against
+  the goal of 250. Our own timing had read ECO 1's new cells without their
+  wires, because their names imply a module level (`u_fit/u_qualify`) that
+  the database lacked; `flow/eco_modules.tcl` now adds it in the drive and
+  setup stages and in the own checks, which then read the sign-off's
+  figures. The drive stage now also repairs hold on the routed parasitics,
+  the ECO bench lets `presetn` rise no later than 20 ps before a pclk edge,
+  and the netlist change moves a new flip-flop to within 12 um of its clock
+  leaf's driver (commit 652b2aa).
+  Run 027 (`runs/027_eco1_leaf.rst`) ran ECO 1 again from its netlist
+  change with these fixes: every new flop's clock pin now lies within 12 um
+  of its leaf's driver, the ECO stage routed in four attempts and the drive
+  stage in three (four check markers set aside, no short), no pin is over
+  the slew limit, hold is +4.6 ps at FF, and the setup stage's one swap
+  left setup at +0.5 ps at SS (our figures, read with the module level).
+  The run was stopped in the slew step to land; fill, GDS, the sign-off and
+  the own checks of this layout have not run.
   One route attempt takes about 25 minutes on 8 threads however few nets it
   routes, since the router's first two passes walk the whole die.
 * ECO 2's stage has not run on ECO 1's final layout. Its netlist change ran
@@ -186,7 +196,7 @@ model with its tests, the RTL, the testbench with its new cases, and
 
 | Revision | Model tests | Function checks in its tree | Netlist change | Layout |
 |---|---|---|---|---|
-| `pab_eco1`, peak qualification | 58 pass | design, bench (12 runs), coverage and mutants pass; interval 1,024 cycles, latency 1,162 | 151 cells added (32 flip-flops, 22 cells sized for their load, 3 buffers), none moved; equiv and rtl pass on it | repair 4 hold buffers (155 cells in all); routed in run 024 with 299 nets left open, routed again (run 024, see Open) |
+| `pab_eco1`, peak qualification | 58 pass | design, bench (12 runs), coverage and mutants pass; interval 1,024 cycles, latency 1,162 | 151 cells added (32 flip-flops, 22 cells sized for their load, 3 buffers), none moved; equiv and rtl pass on it | run 026: 155 cells, SIGNOFF FAIL (hold at a new flop, clock slew at new flops, bench race); run 027 from the netlist change with the fixes, see Open |
 | `pab_eco2`, scheduler priority | 77 pass | design, bench (12 runs), coverage and mutants pass; interval 1,024 cycles, latency 1,162 | 205 cells added (35 flip-flops) on ECO 1's change, none moved; equiv and rtl pass on it | not run on ECO 1's final layout |
 
 The function checks are `signoff run signoff/pab_eco1.toml --only
@@ -231,10 +241,25 @@ result. A new marker of the check that the router made again unchanged
 after its nets were released goes to `reports/10_eco_check_accepted.rpt`
 for the sign-off's DRC (`flow/eco_markers.py`, with tests in
 `tests/test_flow_eco_markers.py`): the start, which passed the sign-off's
-DRC, carries 989 markers of the check of the same kinds. The ECO stage's
-own after report now leaves setup to the drive stage, which fails on
-negative setup. Neither revision is signed off, and release 1.0 is not
-declared.
+DRC, carries 989 markers of the check of the same kinds.
+
+Run 026 (`runs/026_eco1_setup.rst`) added a revision-only setup stage after
+the drive stage (`flow/eco_setup.tcl`): each round reads the worst path that
+misses setup and gives the LVT combinational cell with the largest delay on
+it its SLVT flavour, which needs no new wiring; it fails where setup stays
+negative or hold goes negative at either corner. ECO 1's first sign-off
+then showed what our own timing had not: the parasitics reader walks a
+cell's name through the database's module instances, so the new cells under
+`u_fit/u_qualify/` were timed without their wires (1,641 STA-1648 and
+STA-1650 warnings). `flow/eco_modules.tcl` adds each missing level as an
+empty module before parasitics are read; the drive stage, the setup stage
+and the own checks use it (the base's layout needs no level). The drive
+stage now repairs both modes' hold on the routed parasitics and routes the
+new buffers' nets with the sized drivers'. The netlist change moves a new
+flip-flop that lies farther than 12 um from its clock leaf's driver toward
+it (`LEAF_REACH_UM`), since ECO 1's flops 20 to 51 um from `u_fit`'s leaf 15
+driver took its clock pins over the 60 ps limit. Neither revision is signed
+off, and release 1.0 is not declared.
 
 ## Layout of the repository
 
@@ -281,8 +306,9 @@ minutes, floorplan and grid 1, scan and placement 12, clock tree 9, global
 route 12, detailed route 38, the ECO stage 126 (four route attempts on FIXED
 wiring), the slew step 4, fill and GDS 3, then 21 for the sign-off command
 beside the views and own checks, 3 hours 48 minutes in all. Each ECO
-revision adds its own netlist change, ECO stage and sign-off, which have not
-run to the end. ECO 1's route loop took 23 to 27 minutes an attempt in run
-024, and about 25 in run 025, where its ECO stage (before reports, repair,
-clear step and three attempts) took about 95 minutes and its drive stage
-about 55.
+revision adds its own netlist change, ECO stage, drive and setup stages and
+sign-off, which have not run to the end in one piece. In run 027 ECO 1's
+netlist change took 4 minutes, its ECO stage (before reports, repair, clear
+step and four route attempts of about 25 minutes) about 2 hours 10 minutes, and
+its drive stage (sizing, hold repair and three route attempts) about 1 hour
+40 minutes; the setup stage took 5 to 7 minutes and run 026a's sign-off 20.
