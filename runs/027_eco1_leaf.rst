@@ -91,12 +91,74 @@ with the sign-off's on ECO 1's cells (run 026). Setup at SS has 0.5 ps left;
 the stage stops at the first round that reaches zero, so it leaves no
 margin of its own.
 
-Where the run stopped
----------------------
+Stop and resumption
+-------------------
 
-The run was stopped in the slew step's ``shift`` session, to land the
-session's work with no run in progress, and the slew step's partial
-database was deleted. Fill, GDS, the sign-off and the own checks did not
-run; make goes on from the slew step next time. Stage times on 8 threads:
-netlist change 4 minutes, ECO stage about 2 hours 10 minutes, drive stage
-about 1 hour 40 minutes (three route attempts), setup stage 5 minutes.
+The run was stopped once, in the slew step's ``shift`` session, to land
+commit ec63c03 with no run in progress; the slew step's partial database was
+deleted. ``make`` in the same tree then went on from the slew step, with the
+same command, at commit ec63c03 (which changed only run records). The
+stages before it were not redone, since their inputs' content had not
+changed.
+
+Slew step, fill and GDS
+-----------------------
+
+The slew step swapped no driver in either mode and left no pin over the
+limit::
+
+    func hold at slow after the swap: 14.0 ps
+    func hold at fast after the swap: 4.6 ps
+    func drivers swapped 0, pins over after 0
+    shift hold at slow after the swap: 19.3 ps
+    shift hold at fast after the swap: 6.5 ps
+    shift drivers swapped 0, pins over after 0
+
+The final report read setup WNS +0.5 ps at SS with TNS 0, and hold +14.0 ps
+at SS and +4.6 ps at FF. The GDS step found no orphan cell.
+
+Sign-off
+--------
+
+``signoff run signoff/pab_eco1.toml --record`` on the final layout ended::
+
+    SIGNOFF PASS pab_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+in 1,362 seconds on 8 threads. Its figures, now ``pab_eco1``'s rows of
+``runs/signoff.csv``::
+
+    setup/func/SS    +0.478 ps  u_engine/g_lane[1].u_lane/u_divider/finish to u_gate/u_icg/ENA
+    hold/func/FF     +4.6 ps    u_engine/g_lane[1].u_lane/bin[29] to u_pass_through/pass_out[101]/SI
+    hold/func/TT     +8.8 ps    same path
+    hold/func/SS     +13.7 ps   pass_in[250] to u_pass_through/stage1[250]
+    clock pin slew   36.8 ps at TT (at most 60), u_fit/u_qualify/g_compare[1].carry[1]; 0 of 11,732 pins over
+    frozen           ports, clock tree (32 changes allowed by frozen.except), pins, pin order, outline: 0 changes
+    changes          154 cells added, 0 moved, 9 removed, 4 resized, 710 nets rerouted
+    eco_instances    154 (at most 250)
+    bench            interval 1,024 cycles, latency 1,162 cycles (at most 1,200)
+    power            120.3 mW
+    drc              pass, 28,244 markers in 16 rules that stock blocks break too, not judged
+    mutants          pass; survivors rtl/pab_booth_pkg.sv:11 and rtl/pab_spectrum_store.sv:145
+
+The 154 added cells are the netlist change's 151, the ECO stage's 2 hold
+buffers and the drive stage's 1. The 4 resized cells are the drive stage's
+3 INVx1 drivers and the setup stage's SLVT swap. The 33 cells of the clear
+step are new cells, so none of the start's cells moved. The clock pins of
+leaf 15, which were up to 73.4 ps in run 026, are now the worst at 36.8 ps.
+
+Own checks
+----------
+
+``make revision-checks`` beside the sign-off: floorplan and pin order,
+pass-through skew at SS, TT and FF, SLVT share (11.3% of 84,735 logic
+instances), utilization (50.1%), four-state simulation and the scan flush
+of all ten chains (chain lengths 99 and 1,289 to 1,321) passed. Clock slew
+failed at TT on the same four leaf buffer inputs of the base as in runs 018
+and 021 (``clkbuf_leaf_58``, ``59``, ``66``, ``67`` of ``core_clk_regs``, up
+to 80.3 ps), the open item of the base; the ECO touched none of them. So
+``make revision-signoff`` exited with an error on this own check alone.
+
+Stage times on 8 threads: netlist change 4 minutes, ECO stage about 2 hours
+10 minutes, drive stage about 1 hour 40 minutes (three route attempts),
+setup stage 5 minutes, slew step 5 minutes, fill and GDS 3 minutes,
+sign-off 23 minutes beside the own checks.

@@ -366,14 +366,14 @@ ideal. Each record in this folder gives the tool's lines behind its row.
    * - 027
      - ECO 1 from its netlist change with new flops moved near their clock
        leaf, ECO stage in four route attempts, drive stage in three, setup
-       stage; stopped in the slew step, not signed off
-     - +0.5 (after setup stage)
+       stage, slew step, fill; SIGNOFF PASS for ``pab_eco1``
+     - +0.5 (sign-off)
+     - 0
+     - +4.6 (sign-off, FF)
      -
-     - +4.6
-     -
-     - 0 left, 4 check markers set aside
-     - +151 and +2 repair, 3 drivers sized, 1 hold buffer, 1 cell swapped to SLVT
-     -
+     - 0 (routing), 0 (deck)
+     - +154, 0 moved, 9 removed, 4 resized, 710 nets rerouted
+     - 11,908
 
 Records
 -------
@@ -432,5 +432,6 @@ Records
   wires, hold repair on the routed parasitics, the bench's presetn race, and
   new flops moved toward their clock leaf's driver.
 * ``027_eco1_leaf.rst``: ECO 1 again from its netlist change, with new
-  flops within 12 um of their clock leaf's driver, through the setup stage
-  (+0.5 ps at SS); stopped before fill and sign-off.
+  flops within 12 um of their clock leaf's driver, to SIGNOFF PASS for
+  ``pab_eco1`` (setup +0.5 ps at SS, hold +4.6 ps at FF, 154 cells added);
+  its own checks pass except the base's clock slew at four leaf buffers.

@@ -17,3 +17,22 @@ pab,setup_slack_ns,0.044613
 pab,synth_cells,78847
 pab,timed_endpoints,49728
 pab,wire_length_um,555251
+pab_eco1,bench_block_interval_cycles,1024
+pab_eco1,bench_pilot_wait_pclk,8
+pab_eco1,bench_result_latency_cycles,1162
+pab_eco1,bench_traffic_end_ns,21788
+pab_eco1,bench_traffic_start_ns,10494
+pab_eco1,cell_area_um2,11907.8
+pab_eco1,core_area_um2,38817.8
+pab_eco1,die_area_um2,40646.7
+pab_eco1,eco_instances,154
+pab_eco1,excepted_endpoints,400
+pab_eco1,exceptions,18
+pab_eco1,hold_slack_ns,0.004625
+pab_eco1,max_delays_ns,0.8888
+pab_eco1,period_ns,0.8888
+pab_eco1,power_mw,120.319
+pab_eco1,setup_slack_ns,0.000478
+pab_eco1,synth_cells,79092
+pab_eco1,timed_endpoints,49860
+pab_eco1,wire_length_um,562382

@@ -19,33 +19,37 @@ routing is drawn.
 ## Targets and results
 
 The RTL is frozen at commit 8dd87da (specification, section RTL freeze). The
-figures below come from run 021, `make signoff RECORD=1` from an empty build
+base's figures come from run 021, `make signoff RECORD=1` from an empty build
 folder at commit 816b03c (`runs/021_clean_signoff.rst`), unless a row names
 another run. Run 021 rebuilt run 018's layout byte for byte, so run 018's
-figures and picture stand for it. Timing is at the slow corner (SS,
-0.63 V, 100 C) in the `func` mode with the specification's 5% derates, 10%
-on the SRAM macros, 27 ps setup and 8 ps hold uncertainty, unless a row
-says otherwise. Figures that rest on the SRAMs' typical-only view are
-estimates.
+figures and picture stand for it. ECO 1's (`pab_eco1`) come from run 027,
+its revision sign-off in its tree on run 018's layout, with the flow at
+commit 652b2aa and resumed at commit ec63c03 (`runs/027_eco1_leaf.rst`).
+ECO 2 (`pab_eco2`) has no signed-off figures yet. Timing is at the slow
+corner (SS, 0.63 V, 100 C) in the `func` mode with the specification's 5%
+derates, 10% on the SRAM macros, 27 ps setup and 8 ps hold uncertainty,
+unless a row says otherwise. Figures that rest on the SRAMs' typical-only
+view are estimates.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Base, run 021 | ECO 1, run 027 |
 |---|---|---|---|
-| Core clock | 888.8 ps | setup +44.6 ps, every mode and corner met | run 021 |
-| Hold, both modes, every corner | >= 0 | +5.1 ps (FF), +9.7 ps (TT), +12.7 ps (SS) | run 021 |
-| Block interval, back-to-back | at most 1,024 cycles | 1,024 | run 021 (bench) |
-| Result latency, engine idle | at most 1,200 cycles | 1,135 | run 021 (bench) |
-| Instances | about 50,000, ceiling 100,000 | 78,847 at synthesis; 84,590 placed, 73,438 logic cells without buffers and ties | run 021 |
-| SLVT share | at most 28% | 11.3% of logic instances | `make check-vt`, run 021 |
-| Starting utilization | 46% | 45.9% at synthesis, 50.1% routed (cells, taps, macros) | runs 006, 021 |
-| Router violations | 0 | 0 markers in the sign-off's routing check | run 021 |
-| Clock-pin slew at typical | at most 60 ps (tree target) | 36.8 ps at the registers (the sign-off's clock slew figure); 80.3 ps at leaf buffer inputs (own check, missed, pending) | run 021 |
-| Pass-through and port registers | within 44.4 ps of the mean | passed at SS, TT and FF | `make check-pass-skew`, run 021 |
-| Coverage | 90% of lines and branches | 99.5% and 98.5% | run 021 |
-| Mutants | 26 of 30, 14 of 20 | 90% of each draw | run 021 |
-| Static IR drop | 3% per rail | 1.43% (10.0 mV) | run 021 |
-| Slew | 320 ps | no pin over | run 021 |
-| DRC, LVS | clean | both pass | run 021 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) | run 021 |
+| Core clock | 888.8 ps | setup +44.6 ps, every mode and corner met | setup +0.5 ps, every mode and corner met |
+| Hold, both modes, every corner | >= 0 | +5.1 ps (FF), +9.7 ps (TT), +12.7 ps (SS) | +4.6 ps (FF), +8.8 ps (TT), +13.7 ps (SS) |
+| Block interval, back-to-back | at most 1,024 cycles | 1,024 (bench) | 1,024 (bench) |
+| Result latency, engine idle | at most 1,200 cycles | 1,135 (bench) | 1,162 (bench) |
+| Instances | about 50,000, ceiling 100,000 | 78,847 at synthesis; 84,590 placed, 73,438 logic cells without buffers and ties | 79,092 at synthesis of the patched RTL; 84,735 logic instances routed (`check-vt`) |
+| ECO size | at most 250 cells added or moved | | 154 added, 0 moved (9 removed, 4 resized, 710 nets rerouted) |
+| SLVT share | at most 28% | 11.3% of logic instances (`make check-vt`) | 11.3% |
+| Starting utilization | 46% | 45.9% at synthesis, 50.1% routed (cells, taps, macros; runs 006, 021) | 50.1% routed |
+| Router violations | 0 | 0 markers in the sign-off's routing check | 0 |
+| Clock-pin slew at typical | at most 60 ps (tree target) | 36.8 ps at the registers (the sign-off's clock slew figure); 80.3 ps at leaf buffer inputs (own check, missed, pending) | 36.8 ps at the registers; the same four leaf buffer inputs up to 80.3 ps (own check, missed, pending) |
+| Pass-through and port registers | within 44.4 ps of the mean | passed at SS, TT and FF (`make check-pass-skew`) | passed at SS, TT and FF |
+| Coverage | 90% of lines and branches | 99.5% and 98.5% | 99.6% and 98.6% |
+| Mutants | 26 of 30, 14 of 20 | 90% of each draw | 29 of 30, 19 of 20 (its own draw) |
+| Static IR drop | 3% per rail | 1.43% (10.0 mV) | 1.43% (10.0 mV) |
+| Slew | 320 ps | no pin over | no pin over (308.3 ps worst) |
+| DRC, LVS | clean | both pass | both pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) | SIGNOFF PASS (28 checks passed, with frozen; lock, antenna, rebuilt, levels, faults and record not applicable) |
 
 ## What is closed and what is open
 
@@ -53,8 +57,11 @@ The base is signed off. `make signoff RECORD=1` from an empty build folder
 (run 021, commit 816b03c, 3 hours 48 minutes on 8 threads) ended SIGNOFF
 PASS for `pab`, with the outline goal. Every own check passed except clock
 slew at the leaf buffers, which stays a pending row after three failed
-fixes, so the target itself exits with an error. Neither ECO revision is
-signed off yet (see ECO revisions), and release 1.0 is not declared.
+fixes, so the target itself exits with an error. ECO 1 (`pab_eco1`) is
+signed off: run 027 ended SIGNOFF PASS on its layout, with the same own
+checks passing and the same clock slew miss at the base's leaf buffers.
+ECO 2 (`pab_eco2`) is not signed off (see ECO revisions), and release 1.0
+is not declared.
 
 Closed:
 
@@ -92,6 +99,15 @@ Closed:
   step, four-state simulation (`scripts/four_state_sim.sh`) and scan flush
   of all ten chains (`scripts/scan_flush.sh`). Besides clock slew they
   passed on run 021's final layout.
+* ECO 1 (`pab_eco1`, peak qualification) on run 018's layout: run 027
+  (`runs/027_eco1_leaf.rst`) ended `SIGNOFF PASS pab_eco1: 28 passed` with
+  setup +0.5 ps at SS and hold +4.6 ps at FF, 154 cells added and none moved
+  against the goal of 250, the clock tree, pins, pin order and outline
+  unchanged except the 32 new flip-flops' clock pins that `frozen.except`
+  lists, and no clock pin over 60 ps at TT (36.8 ps). Its own checks pass
+  except clock slew at the base's four leaf buffers (above). Setup has
+  0.5 ps left, since the setup stage stops at the first round that reaches
+  zero.
 * CI (`make ci`) runs the bench and the function checks beside the flow
   through placement. The landing of commit 816b03c passed it in 20 minutes.
 
@@ -138,31 +154,6 @@ Open:
   The throughput and latency goals need two lanes, so `LANES` stays 2.
 * The parabolic interpolation on squared magnitudes is biased toward the
   nearest lag (specification, section Magnitude and peak).
-* ECO 1's layout is not signed off. Run 026 (commits c1a5cb4 and eec8a94,
-  `runs/026_eco1_setup.rst`) took it through a new setup stage, which gave
-  two LVT cells on the failing paths their SLVT flavour (setup +16.6 ps at
-  SS, equal in the sign-off), to its first sign-off: SIGNOFF FAIL on
-  `slack` (hold -10.4 ps at FF into a new flip-flop), `clocks` (9 clock pins
-  of new flip-flops over 60 ps at TT, up to 73.4 ps) and `gatesim` (a race
-  in the ECO bench's `apb_reset`, seed 2), with `eco_instances` 155 against
-  the goal of 250. Our own timing had read ECO 1's new cells without their
-  wires, because their names imply a module level (`u_fit/u_qualify`) that
-  the database lacked; `flow/eco_modules.tcl` now adds it in the drive and
-  setup stages and in the own checks, which then read the sign-off's
-  figures. The drive stage now also repairs hold on the routed parasitics,
-  the ECO bench lets `presetn` rise no later than 20 ps before a pclk edge,
-  and the netlist change moves a new flip-flop to within 12 um of its clock
-  leaf's driver (commit 652b2aa).
-  Run 027 (`runs/027_eco1_leaf.rst`) ran ECO 1 again from its netlist
-  change with these fixes: every new flop's clock pin now lies within 12 um
-  of its leaf's driver, the ECO stage routed in four attempts and the drive
-  stage in three (four check markers set aside, no short), no pin is over
-  the slew limit, hold is +4.6 ps at FF, and the setup stage's one swap
-  left setup at +0.5 ps at SS (our figures, read with the module level).
-  The run was stopped in the slew step to land; fill, GDS, the sign-off and
-  the own checks of this layout have not run.
-  One route attempt takes about 25 minutes on 8 threads however few nets it
-  routes, since the router's first two passes walk the whole die.
 * ECO 2's stage has not run on ECO 1's final layout. Its netlist change ran
   once on run 024's layout with open nets, as a trial of the step (205
   cells added, 17 removed, 372 nets to route), and its repair, and so its
@@ -196,7 +187,7 @@ model with its tests, the RTL, the testbench with its new cases, and
 
 | Revision | Model tests | Function checks in its tree | Netlist change | Layout |
 |---|---|---|---|---|
-| `pab_eco1`, peak qualification | 58 pass | design, bench (12 runs), coverage and mutants pass; interval 1,024 cycles, latency 1,162 | 151 cells added (32 flip-flops, 22 cells sized for their load, 3 buffers), none moved; equiv and rtl pass on it | run 026: 155 cells, SIGNOFF FAIL (hold at a new flop, clock slew at new flops, bench race); run 027 from the netlist change with the fixes, see Open |
+| `pab_eco1`, peak qualification | 58 pass | design, bench (12 runs), coverage and mutants pass; interval 1,024 cycles, latency 1,162 | 151 cells added (32 flip-flops, 22 cells sized for their load, 3 buffers), none moved; equiv and rtl pass on it | run 026: 155 cells, SIGNOFF FAIL (hold at a new flop, clock slew at new flops, bench race); run 027 from the netlist change with the fixes: 154 cells added, none moved, SIGNOFF PASS |
 | `pab_eco2`, scheduler priority | 77 pass | design, bench (12 runs), coverage and mutants pass; interval 1,024 cycles, latency 1,162 | 205 cells added (35 flip-flops) on ECO 1's change, none moved; equiv and rtl pass on it | not run on ECO 1's final layout |
 
 The function checks are `signoff run signoff/pab_eco1.toml --only
@@ -258,8 +249,16 @@ stage now repairs both modes' hold on the routed parasitics and routes the
 new buffers' nets with the sized drivers'. The netlist change moves a new
 flip-flop that lies farther than 12 um from its clock leaf's driver toward
 it (`LEAF_REACH_UM`), since ECO 1's flops 20 to 51 um from `u_fit`'s leaf 15
-driver took its clock pins over the 60 ps limit. Neither revision is signed
-off, and release 1.0 is not declared.
+driver took its clock pins over the 60 ps limit.
+
+Run 027 (`runs/027_eco1_leaf.rst`) ran ECO 1 again from its netlist change
+with these fixes and ended SIGNOFF PASS for `pab_eco1`: the ECO stage routed
+in four attempts and the drive stage in three (four check markers set
+aside, no short, every other clock net wired as before), the drive stage
+sized three INVx1 drivers of the base and added one hold buffer, and the
+setup stage's one SLVT swap took setup at SS from -5.5 to +0.5 ps, which the
+sign-off read too. ECO 2 now runs from run 027's final layout; it is not
+signed off, and release 1.0 is not declared.
 
 ## Layout of the repository
 
@@ -307,8 +306,11 @@ route 12, detailed route 38, the ECO stage 126 (four route attempts on FIXED
 wiring), the slew step 4, fill and GDS 3, then 21 for the sign-off command
 beside the views and own checks, 3 hours 48 minutes in all. Each ECO
 revision adds its own netlist change, ECO stage, drive and setup stages and
-sign-off, which have not run to the end in one piece. In run 027 ECO 1's
-netlist change took 4 minutes, its ECO stage (before reports, repair, clear
-step and four route attempts of about 25 minutes) about 2 hours 10 minutes, and
-its drive stage (sizing, hold repair and three route attempts) about 1 hour
-40 minutes; the setup stage took 5 to 7 minutes and run 026a's sign-off 20.
+sign-off. In run 027 ECO 1's netlist change took 4 minutes, its ECO stage
+(before reports, repair, clear step and four route attempts of about 25
+minutes) about 2 hours 10 minutes, its drive stage (sizing, hold repair and
+three route attempts) about 1 hour 40 minutes, the setup stage 5 minutes,
+the slew step 5, fill and GDS 3, and the sign-off beside the own checks 23,
+about 4 hours 30 minutes in all; run 027 was stopped once between the setup
+stage and the slew step, so these are the stages' own times, not one
+unbroken run.
