@@ -230,7 +230,10 @@ only these change at the ports and registers:
        ``lock_status`` now feeds the scheduler as well as the ``LOCK``
        register. The port keeps its 355 ps budget in ``func``.
 
-Neither revision has a routed layout or views yet. ``make eco-trees`` builds
+``pab_eco1`` has a routed layout that the sign-off passed (run 027, setup
++0.5 ps at SS, hold +4.6 ps at FF, no clock pin over 60 ps at TT); its
+views are not written, since the hand-off views are those of ``pab_eco2``.
+``pab_eco2`` has no routed layout or views yet. ``make eco-trees`` builds
 their trees, ``make bench-eco1`` and ``make bench-eco2`` their testbench runs,
 and ``make eco1`` and ``make eco2`` the layouts. ``make views`` writes the
 views of ``pab_eco2``, which carries both ECOs, into its tree's
