@@ -140,9 +140,24 @@ in 1,362 seconds on 8 threads. Its figures, now ``pab_eco1``'s rows of
     drc              pass, 28,244 markers in 16 rules that stock blocks break too, not judged
     mutants          pass; survivors rtl/pab_booth_pkg.sv:11 and rtl/pab_spectrum_store.sv:145
 
+The 9 removed cells are those that the netlist change left driving
+nothing (``reports/9_netlist.txt`` of the revision)::
+
+    u_fit/_12659__4392                     TIELOx1_ASAP7_75t_L
+    u_fit/_12658__4391                     TIELOx1_ASAP7_75t_L
+    u_fit/_07889_                          NOR2x1_ASAP7_75t_L
+    u_fit/_07721_                          XOR2x2_ASAP7_75t_L
+    u_engine/g_lane\[0\].u_lane/_1227_     OR4x1_ASAP7_75t_SL
+    u_engine/g_lane\[0\].u_lane/_1229_     OR4x1_ASAP7_75t_L
+    u_engine/g_lane\[1\].u_lane/_1227_     OR4x1_ASAP7_75t_SL
+    u_engine/g_lane\[1\].u_lane/_1229_     OR4x1_ASAP7_75t_L
+    u_engine/g_lane\[1\].u_lane/place3100  BUFx2_ASAP7_75t_L
+
+The 4 resized cells are the drive stage's three (``u_engine/g_lane\[1\].u_lane/u_peak/_1832_``
+INVx1 to INVx2, ``u_fit/_07350_`` INVx1 to INVx3, ``u_capture/_699_`` INVx1
+to INVx2) and the setup stage's ``u_core_reset/_7_`` (OA21x2 LVT to SLVT).
 The 154 added cells are the netlist change's 151, the ECO stage's 2 hold
-buffers and the drive stage's 1. The 4 resized cells are the drive stage's
-3 INVx1 drivers and the setup stage's SLVT swap. The 33 cells of the clear
+buffers and the drive stage's 1. The 33 cells of the clear
 step are new cells, so none of the start's cells moved. The clock pins of
 leaf 15, which were up to 73.4 ps in run 026, are now the worst at 36.8 ps.
 
