@@ -196,6 +196,17 @@ pin-order part, ``make test-pin-order``, shows the east order failing on a
 copy with the east pins at orders 101 and 102 traded, and the port check
 failing on a copy without the last east pin.
 
+Before a timing model reads the parasitics, the model step adds each level
+of hierarchy that an ECO's cell names imply and the database lacks
+(``flow/eco_modules.tcl``), and the step fails if the parasitics reader
+still finds a name it cannot place (STA-1648 or STA-1650), since those
+wires would be left out of the model. It was run by hand at FF on ECO 1's
+ECO-stage database of run 027, which lacks the level ``u_fit/u_qualify``:
+without the added level the session gave 719 such warnings, on which the
+step fails, and with it none. The final layouts of run 018 and run 027 need
+no level added, because the drive and setup stages save their databases
+with the levels in place.
+
 Both SDCs take their port budgets from the registers' mean clock arrival
 through ``at_mean_arrival``, which they source from the sign-off installation
 (``/opt/signoff/sdc.tcl``). A top that reads them needs that file as well.

@@ -21,7 +21,7 @@ views: views-base views-eco
 endif
 
 $(STAMPS)/views: $(BUILD)/final.odb $(BUILD)/final.spef FORCE
-	@$(STAMP) $@ $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl constraints/pab_func.sdc \
+	@$(STAMP) $@ $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl flow/eco_modules.tcl constraints/pab_func.sdc \
 		--text "$(VIEW_CORNERS)"
 
 # Constraints of the timing models
@@ -41,6 +41,8 @@ $(VIEWS)/pab_%.lib: $(STAMPS)/views $(VIEWS_WORK)/pab_func_model.sdc
 	VIEWS_STEP=model CORNER=$* DATABASE=$(BUILD)/final.odb SPEF=$(BUILD)/final.spef \
 		SDC=$(VIEWS_WORK)/pab_func_model.sdc LIBERTY=$(VIEWS_WORK)/pab_$*.lib \
 		$(VIEWS_SESSION) flow/views.tcl 2>&1 | tee $(LOGS)/views_model_$*.log
+	@! grep -m 3 -E 'STA-16(48|50)' $(LOGS)/views_model_$*.log || \
+		{ echo "FAIL the parasitics name pins or nets that the database lacks, and their wires are left out"; exit 1; }
 	VIEWS_STEP=check_liberty LIBERTY=$(VIEWS_WORK)/pab_$*.lib $(VIEWS_SESSION) flow/views.tcl 2>&1 \
 		| tee $(LOGS)/views_check_$*.log
 	cp $(VIEWS_WORK)/pab_$*.lib $@

@@ -3,6 +3,7 @@
 set step $::env(VIEWS_STEP)
 set platform_dir $::env(PLATFORM_DIR)
 suppress_message STA 1212
+source flow/eco_modules.tcl
 
 if {$step eq "model"} {
     # Liberty of one corner
@@ -19,6 +20,9 @@ if {$step eq "model"} {
 
     # Routed block
     read_db $::env(DATABASE)
+    # An ECO revision's cell names can imply levels of hierarchy that the database lacks, and the parasitics
+    # reader leaves those cells' wires out without them (flow/eco_modules.tcl); the base needs none.
+    puts "module levels added: [eco_add_module_levels]"
     read_spef $::env(SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
