@@ -53,15 +53,19 @@ view are estimates.
 
 ## What is closed and what is open
 
-The base is signed off. `make signoff RECORD=1` from an empty build folder
-(run 021, commit 816b03c, 3 hours 48 minutes on 8 threads) ended SIGNOFF
-PASS for `pab`, with the outline goal. Every own check passed except clock
-slew at the leaf buffers, which stays a pending row after three failed
-fixes, so the target itself exits with an error. ECO 1 (`pab_eco1`) is
-signed off: run 027 ended SIGNOFF PASS on its layout, with the same own
-checks passing and the same clock slew miss at the base's leaf buffers.
-ECO 2 (`pab_eco2`) is not signed off (see ECO revisions), and release 1.0
-is not declared.
+The block is not signed off, and release 1.0 is not declared. The sign-off
+command passes the base and ECO 1, but our own clock slew check misses at
+four leaf buffer inputs of the base's clock tree, which every revision
+keeps (pending row, three fixes failed), and ECO 2 has no signed-off
+layout yet.
+
+* Base (`pab`): `make signoff RECORD=1` from an empty build folder (run 021,
+  commit 816b03c, 3 hours 48 minutes on 8 threads) ended SIGNOFF PASS, with
+  the outline goal. Every own check passed except clock slew at the leaf
+  buffers, so the target itself exits with an error.
+* ECO 1 (`pab_eco1`): run 027 ended SIGNOFF PASS on its layout, with the
+  same own checks passing and the same clock slew miss.
+* ECO 2 (`pab_eco2`): not signed off (see ECO revisions).
 
 Closed:
 
