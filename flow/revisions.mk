@@ -189,9 +189,12 @@ $(STAMPS)/eco_setup: $(BUILD)/10_eco_drive.odb FORCE
 # Own checks of the revision's final layout
 REVISION_CHECKS := check-clock-slew check-pass-skew check-vt four-state scan-flush
 
+# A failure of the floorplan check does not keep the others from running.
 revision-checks: $(BUILD)/final.odb
-	$(CHECK_FLOORPLAN) $(BUILD)/final.odb
-	$(MAKE) --no-print-directory -k $(REVISION_CHECKS)
+	status=0; \
+	$(CHECK_FLOORPLAN) $(BUILD)/final.odb || status=1; \
+	$(MAKE) --no-print-directory -k $(REVISION_CHECKS) || status=1; \
+	exit $$status
 
 revision-signoff: revision
 	$(MAKE) --no-print-directory -k revision-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
