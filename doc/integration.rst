@@ -242,22 +242,36 @@ only these change at the ports and registers:
        register. The port keeps its 355 ps budget in ``func``.
 
 ``pab_eco1`` has a routed layout that the sign-off passed (run 027, setup
-+0.5 ps at SS, hold +4.6 ps at FF, no clock pin over 60 ps at TT); its
-views are not written, since the hand-off views are those of ``pab_eco2``.
-``pab_eco2`` has no routed layout or views yet. ``make eco-trees`` builds
-their trees, ``make bench-eco1`` and ``make bench-eco2`` their testbench runs,
-and ``make eco1`` and ``make eco2`` the layouts. ``make views`` writes the
-views of ``pab_eco2``, which carries both ECOs, into its tree's
-``build/pab/views``, with the same files and checks as the base's.
++0.5 ps at SS, hold +4.6 ps at FF, no clock pin over 60 ps at TT). The
+hand-off views are those of ``pab_eco2``, which carries both ECOs: ``make
+views`` writes them into its tree's ``build/pab/views`` with the same files
+and checks as the base's. In run 028 they were written from ECO 2's routed
+layout, and the checks of the abstract, the three Liberty models, the SDC
+filters and the pin-order files passed. The abstract and the
+four pin-order files are byte for byte those of the base (run 021), since
+the ECOs keep the ports, pins and outline. ``make eco-trees`` builds the
+revisions' trees, ``make bench-eco1`` and ``make bench-eco2`` their
+testbench runs, and ``make eco1`` and ``make eco2`` their layouts.
 
 In ``pab_eco2`` the ``lock_status`` port register (``lock_north``) feeds the
 start selection of the scheduler (``u_scheduler/u_start_select``). ``make
 lock-path`` in the revision's tree times that path at SS, TT and FF in both
-modes. So far it has run only on the netlist change of run 022, before the
-changed nets were routed and with placement estimates for every wire. There
-the worst setup path runs through seven cells into ``keep_reference`` with
-425.8 ps of slack at SS in ``func`` (787.4 ps arrival against 1,213.3 ps
-required), and the worst hold path is the one-inverter path into
-``lock_previous`` with 25.3 ps at FF. The path lies inside the block, so the
-top's only budget is the port's own 355 ps in ``func``. The routed revision's
-figures will replace these estimates.
+modes. On the routed layout of run 028, with its extracted parasitics
+(``reports/lock_path.txt``), the 16 ``lock_north`` registers reach the 33
+start selection registers with these worst paths (ps)::
+
+    Corner  Mode   Setup slack  Arrival  Required  Levels   Hold slack  Levels
+    SS      func         435.0    751.6    1186.6       7         62.1       1
+    TT      func         552.4    556.1    1108.5       7         43.0       1
+    FF      func         615.3    447.8    1063.1       7         30.8       1
+    SS      shift       9546.2    751.6   10297.8       7         62.1       1
+    TT      shift       9663.6    556.1   10219.7       7         43.0       1
+    FF      shift       9726.5    447.8   10174.3       7         30.8       1
+
+The worst setup path runs from ``lock_north[7]`` through seven cells into
+``keep_reference``, and the worst hold path is the one-inverter path into
+``lock_previous``. The path lies inside the block, between two registers of
+``core_clk``, so its budget is one period of 888.8 ps, of which 435.0 ps
+is left at SS. It takes nothing from the top, whose only budget on
+``lock_status`` is the port's own 355 ps in ``func``, as in the base. The placement estimate of run 022 had
+given 425.8 ps of setup and 25.3 ps of hold slack.

@@ -374,6 +374,17 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 0 (routing), 0 (deck)
      - +154, 0 moved, 9 removed, 4 resized, 710 nets rerouted
      - 11,908
+   * - 028
+     - ECO 2 on run 027's layout: ECO stage in three route attempts, drive
+       stage in one, setup stage with seven SLVT swaps, slew step, fill;
+       SIGNOFF PASS for ``pab_eco2``, ``lock_status`` path timed, views
+     - +3.8 (sign-off)
+     - 0
+     - +4.6 (sign-off, FF)
+     -
+     - 0 (routing), 0 (deck)
+     - +217, 0 moved, 17 removed, 9 resized, 768 nets rerouted
+     - 11,937
 
 Records
 -------
@@ -435,3 +446,7 @@ Records
   flops within 12 um of their clock leaf's driver, to SIGNOFF PASS for
   ``pab_eco1`` (setup +0.5 ps at SS, hold +4.6 ps at FF, 154 cells added);
   its own checks pass except the base's clock slew at four leaf buffers.
+* ``028_eco2.rst``: ECO 2 on ECO 1's signed-off layout to SIGNOFF PASS for
+  ``pab_eco2`` (setup +3.8 ps at SS after seven SLVT swaps, hold +4.6 ps at
+  FF, 217 cells added), the ``lock_status`` path on the routed layout, and
+  the revision's views.

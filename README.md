@@ -25,39 +25,43 @@ another run. Run 021 rebuilt run 018's layout byte for byte, so run 018's
 figures and picture stand for it. ECO 1's (`pab_eco1`) come from run 027,
 its revision sign-off in its tree on run 018's layout, with the flow at
 commit 652b2aa and resumed at commit ec63c03 (`runs/027_eco1_leaf.rst`).
-ECO 2 (`pab_eco2`) has no signed-off figures yet. Timing is at the slow
+ECO 2's (`pab_eco2`, which carries both ECOs) come from run 028, its
+revision sign-off in its tree on run 027's layout, with the flow at commit
+ec63c03 and the views at 7f0897f (`runs/028_eco2.rst`). Timing is at the slow
 corner (SS, 0.63 V, 100 C) in the `func` mode with the specification's 5%
 derates, 10% on the SRAM macros, 27 ps setup and 8 ps hold uncertainty,
 unless a row says otherwise. Figures that rest on the SRAMs' typical-only
 view are estimates.
 
-| Target | Specification | Base, run 021 | ECO 1, run 027 |
-|---|---|---|---|
-| Core clock | 888.8 ps | setup +44.6 ps, every mode and corner met | setup +0.5 ps, every mode and corner met |
-| Hold, both modes, every corner | >= 0 | +5.1 ps (FF), +9.7 ps (TT), +12.7 ps (SS) | +4.6 ps (FF), +8.8 ps (TT), +13.7 ps (SS) |
-| Block interval, back-to-back | at most 1,024 cycles | 1,024 (bench) | 1,024 (bench) |
-| Result latency, engine idle | at most 1,200 cycles | 1,135 (bench) | 1,162 (bench) |
-| Instances | about 50,000, ceiling 100,000 | 78,847 at synthesis; 84,590 placed, 73,438 logic cells without buffers and ties | 79,092 at synthesis of the patched RTL; 84,735 logic instances routed (`check-vt`) |
-| ECO size | at most 250 cells added or moved | | 154 added, 0 moved (9 removed, 4 resized, 710 nets rerouted) |
-| SLVT share | at most 28% | 11.3% of logic instances (`make check-vt`) | 11.3% |
-| Starting utilization | 46% | 45.9% at synthesis, 50.1% routed (cells, taps, macros; runs 006, 021) | 50.1% routed |
-| Router violations | 0 | 0 markers in the sign-off's routing check | 0 |
-| Clock-pin slew at typical | at most 60 ps (tree target) | 36.8 ps at the registers (the sign-off's clock slew figure); 80.3 ps at leaf buffer inputs (own check, missed, pending) | 36.8 ps at the registers; the same four leaf buffer inputs up to 80.3 ps (own check, missed, pending) |
-| Pass-through and port registers | within 44.4 ps of the mean | passed at SS, TT and FF (`make check-pass-skew`) | passed at SS, TT and FF |
-| Coverage | 90% of lines and branches | 99.5% and 98.5% | 99.6% and 98.6% |
-| Mutants | 26 of 30, 14 of 20 | 90% of each draw | 29 of 30, 19 of 20 (its own draw) |
-| Static IR drop | 3% per rail | 1.43% (10.0 mV) | 1.43% (10.0 mV) |
-| Slew | 320 ps | no pin over | no pin over (308.3 ps worst) |
-| DRC, LVS | clean | both pass | both pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) | SIGNOFF PASS (28 checks passed, with frozen; lock, antenna, rebuilt, levels, faults and record not applicable) |
+| Target | Specification | Base, run 021 | ECO 1, run 027 | ECO 2, run 028 |
+|---|---|---|---|---|
+| Core clock | 888.8 ps | setup +44.6 ps, every mode and corner met | setup +0.5 ps, every mode and corner met | setup +3.8 ps, every mode and corner met |
+| Hold, both modes, every corner | >= 0 | +5.1 ps (FF), +9.7 ps (TT), +12.7 ps (SS) | +4.6 ps (FF), +8.8 ps (TT), +13.7 ps (SS) | +4.6 ps (FF), +8.8 ps (TT), +13.8 ps (SS) |
+| Block interval, back-to-back | at most 1,024 cycles | 1,024 (bench) | 1,024 (bench) | 1,024 (bench) |
+| Result latency, engine idle | at most 1,200 cycles | 1,135 (bench) | 1,162 (bench) | 1,162 (bench) |
+| Instances | about 50,000, ceiling 100,000 | 78,847 at synthesis; 84,590 placed, 73,438 logic cells without buffers and ties | 79,092 at synthesis of the patched RTL; 84,735 logic instances routed (`check-vt`) | 79,486 at synthesis of the patched RTL; 84,935 placed (sign-off) |
+| ECO size | at most 250 cells added or moved | | 154 added, 0 moved (9 removed, 4 resized, 710 nets rerouted) | 217 added, 0 moved (17 removed, 9 resized, 768 nets rerouted) |
+| SLVT share | at most 28% | 11.3% of logic instances (`make check-vt`) | 11.3% | 11.3% |
+| Starting utilization | 46% | 45.9% at synthesis, 50.1% routed (cells, taps, macros; runs 006, 021) | 45.9% at synthesis of the patched RTL, 50.1% routed | 46.1% at synthesis of the patched RTL (own floorplan check, missed); 50.2% routed |
+| Router violations | 0 | 0 markers in the sign-off's routing check | 0 | 0 |
+| Clock-pin slew at typical | at most 60 ps (tree target) | 36.8 ps at the registers (the sign-off's clock slew figure); 80.3 ps at leaf buffer inputs (own check, missed, pending) | 36.8 ps at the registers; the same four leaf buffer inputs up to 80.3 ps (own check, missed, pending) | 36.4 ps at the registers; the same four leaf buffer inputs up to 80.3 ps (own check, missed, pending) |
+| Pass-through and port registers | within 44.4 ps of the mean | passed at SS, TT and FF (`make check-pass-skew`) | passed at SS, TT and FF | passed at SS, TT and FF |
+| Coverage | 90% of lines and branches | 99.5% and 98.5% | 99.6% and 98.6% | 99.6% and 98.7% |
+| Mutants | 26 of 30, 14 of 20 | 90% of each draw | 29 of 30, 19 of 20 (its own draw) | 29 of 30, 18 of 20 (its own draw) |
+| Static IR drop | 3% per rail | 1.43% (10.0 mV) | 1.43% (10.0 mV) | 1.43% (10.0 mV) |
+| Slew | 320 ps | no pin over | no pin over (308.3 ps worst) | no pin over |
+| DRC, LVS | clean | both pass | both pass | both pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable) | SIGNOFF PASS (28 checks passed, with frozen; lock, antenna, rebuilt, levels, faults and record not applicable) | SIGNOFF PASS (28 checks passed, with frozen; lock, antenna, rebuilt, levels, faults and record not applicable) |
 
 ## What is closed and what is open
 
 The block is not signed off, and release 1.0 is not declared. The sign-off
-command passes the base and ECO 1, but our own clock slew check misses at
-four leaf buffer inputs of the base's clock tree, which every revision
-keeps (pending row, three fixes failed), and ECO 2 has no signed-off
-layout yet.
+command passes all three levels, the base, ECO 1 and ECO 2, but two of our
+own checks miss: clock slew at four leaf buffer inputs of the base's clock
+tree, which every revision keeps (pending row, three fixes failed), and the
+floorplan check's starting utilization on ECO 2, whose patched RTL
+synthesizes to 46.1% of the frozen core against at most 46% (pending row,
+no fix tried).
 
 * Base (`pab`): `make signoff RECORD=1` from an empty build folder (run 021,
   commit 816b03c, 3 hours 48 minutes on 8 threads) ended SIGNOFF PASS, with
@@ -65,7 +69,10 @@ layout yet.
   buffers, so the target itself exits with an error.
 * ECO 1 (`pab_eco1`): run 027 ended SIGNOFF PASS on its layout, with the
   same own checks passing and the same clock slew miss.
-* ECO 2 (`pab_eco2`): not signed off (see ECO revisions).
+* ECO 2 (`pab_eco2`): run 028 ended SIGNOFF PASS on its layout. Its
+  own checks of pass-through skew, SLVT share, four-state simulation and the
+  scan flush of all ten chains (chain 5 now 1,324 flops) pass; clock slew
+  misses as above, and the floorplan check misses on starting utilization.
 
 Closed:
 
@@ -112,6 +119,14 @@ Closed:
   except clock slew at the base's four leaf buffers (above). Setup has
   0.5 ps left, since the setup stage stops at the first round that reaches
   zero.
+* ECO 2 (`pab_eco2`, scheduler priority, carrying ECO 1) on run 027's
+  layout: run 028 (`runs/028_eco2.rst`) ended `SIGNOFF PASS pab_eco2: 28
+  passed` with setup +3.8 ps at SS and hold +4.6 ps at FF, 217 cells added
+  and none moved against the goal of 250, the frozen items unchanged except
+  the 35 new flip-flops' clock pins, and no clock pin over 60 ps at TT
+  (36.4 ps). The `lock_status` path has +435.0 ps of setup at SS and
+  +30.8 ps of hold at FF on the routed layout, and the revision's views are
+  written and checked (doc/integration.rst).
 * CI (`make ci`) runs the bench and the function checks beside the flow
   through placement. The landing of commit 816b03c passed it in 20 minutes.
 
@@ -158,12 +173,21 @@ Open:
   The throughput and latency goals need two lanes, so `LANES` stays 2.
 * The parabolic interpolation on squared magnitudes is biased toward the
   nearest lag (specification, section Magnitude and peak).
-* ECO 2's stage has not run on ECO 1's final layout. Its netlist change ran
-  once on run 024's layout with open nets, as a trial of the step (205
-  cells added, 17 removed, 372 nets to route), and its repair, and so its
-  margin of 45 instances (review row E-5), is untested. The `lock_status`
-  path has only its placement estimate, and the ECO revision's views are
-  not written.
+* ECO 2's patched RTL synthesizes to 46.1% of the core, which our floorplan
+  check holds to at most 46% (the specification's starting utilization); ECO
+  1's did to 45.9% and the base's to 45.9%. The outline is frozen for the
+  ECOs, and the layout's own additions are the 217 cells of run 028, 50.2%
+  routed. The miss is a pending row; no fix was tried. In run 028 the
+  floorplan check's failure stopped the revision's other own checks, which
+  then ran on their own with the same make targets; `flow/revisions.mk` now
+  runs them whatever the floorplan check gives.
+* ECO 2's netlist change gave its 33 new registers of the scheduler their
+  reset from `u_core_reset/_7_`, which starts the block's critical path:
+  its load went from 31.4 to 49.9 fF and that path's slack from +15.2 to
+  -38.2 ps, which the setup stage closed with seven SLVT swaps. The netlist
+  change sizes only the drivers that it adds, and the drive stage only
+  drivers over the slew limit, so an existing driver that gains loads on a
+  critical path is left to the setup stage.
 * A mutant of `pab_eco2`'s draw survives: `state == LOG` stuck at 1 in
   `u_regs.finish` (`rtl/pab_regs.sv:223`, base RTL). `u_regs` raises
   `log_req` only as it enters `LOG` and drops it only as `finish` leaves
@@ -190,9 +214,9 @@ model with its tests, the RTL, the testbench with its new cases, and
 `build/pab_eco1/tree` and `build/pab_eco2/tree`, ECO 2 on top of ECO 1.
 
 | Revision | Model tests | Function checks in its tree | Netlist change | Layout |
-|---|---|---|---|---|
+|---|---|---|---|---|---|
 | `pab_eco1`, peak qualification | 58 pass | design, bench (12 runs), coverage and mutants pass; interval 1,024 cycles, latency 1,162 | 151 cells added (32 flip-flops, 22 cells sized for their load, 3 buffers), none moved; equiv and rtl pass on it | run 026: 155 cells, SIGNOFF FAIL (hold at a new flop, clock slew at new flops, bench race); run 027 from the netlist change with the fixes: 154 cells added, none moved, SIGNOFF PASS |
-| `pab_eco2`, scheduler priority | 77 pass | design, bench (12 runs), coverage and mutants pass; interval 1,024 cycles, latency 1,162 | 205 cells added (35 flip-flops) on ECO 1's change, none moved; equiv and rtl pass on it | not run on ECO 1's final layout |
+| `pab_eco2`, scheduler priority | 77 pass | design, bench (12 runs), coverage and mutants pass; interval 1,024 cycles, latency 1,162 | 205 cells added (35 flip-flops) on ECO 1's change, none moved; equiv and rtl pass on it | run 028 on run 027's layout: 217 cells added, none moved, SIGNOFF PASS |
 
 The function checks are `signoff run signoff/pab_eco1.toml --only
 lock,design,bench,coverage,mutants` (and `pab_eco2`) inside each tree at
@@ -261,8 +285,16 @@ in four attempts and the drive stage in three (four check markers set
 aside, no short, every other clock net wired as before), the drive stage
 sized three INVx1 drivers of the base and added one hold buffer, and the
 setup stage's one SLVT swap took setup at SS from -5.5 to +0.5 ps, which the
-sign-off read too. ECO 2 now runs from run 027's final layout; it is not
-signed off, and release 1.0 is not declared.
+sign-off read too.
+
+Run 028 (`runs/028_eco2.rst`) ran ECO 2 on run 027's layout and ended
+SIGNOFF PASS for `pab_eco2`: the ECO stage added 8 hold buffers and 2 slew
+buffers and routed in three attempts, the drive stage sized one AND4x1 of
+the base that had gained 13 of ECO 2's loads and routed in one, and the
+setup stage's seven SLVT swaps took setup at SS from -38.2 to +3.8 ps. The
+16 check markers set aside lie on released nets (13 on one net of lane 0
+against itself); the sign-off's routing and DRC checks pass. Release 1.0 is
+not declared, since two own checks miss (see above).
 
 ## Layout of the repository
 
@@ -299,7 +331,7 @@ folder.
 | `make views` | Hand-off views of the base into `build/pab/views` (`make views-base` alone) and of `pab_eco2` into `build/pab_eco2/tree/build/pab/views`, each with `MANIFEST.txt` |
 | `make picture` | The floorplan picture above, from `build/pab/final.odb` |
 | `make eco-trees`, `make bench-eco1`, `make bench-eco2` | Each ECO revision's tree, and its model tests and bench runs |
-| `make eco1`, `make eco2`, `make signoff-eco1`, `make signoff-eco2` | A revision's netlist change, ECO stage, fill and GDS in its tree, and its sign-off with the own checks (not yet run to the end); `make lock-path` inside `pab_eco2`'s tree times the `lock_status` path |
+| `make eco1`, `make eco2`, `make signoff-eco1`, `make signoff-eco2` | A revision's netlist change, ECO stage, fill and GDS in its tree, and its sign-off with the own checks (runs 027 and 028 ran the same in-tree targets, `revision-signoff`, in a clone); `make lock-path` inside `pab_eco2`'s tree times the `lock_status` path |
 | `make bench` | All testbench runs with Verilator, and the one-lane run of `pilot_load` |
 | `make check-floorplan`, `make check-clock-slew`, `make check-pass-skew`, `make check-vt`, `make four-state`, `make scan-flush` | Own checks of what the sign-off command does not measure |
 | `make test-check-floorplan`, `make test-backend-checks`, `make test-views-checks` | The own checks' self-tests on damaged copies |
@@ -317,4 +349,10 @@ three route attempts) about 1 hour 40 minutes, the setup stage 5 minutes,
 the slew step 5, fill and GDS 3, and the sign-off beside the own checks 23,
 about 4 hours 30 minutes in all; run 027 was stopped once between the setup
 stage and the slew step, so these are the stages' own times, not one
-unbroken run.
+unbroken run. In run 028 ECO 2's netlist change took 3 minutes, its ECO
+stage (three route attempts) 1 hour 57 minutes, its drive stage (one route
+attempt) 38 minutes, the setup stage 5, the slew step 6, fill and GDS 3,
+and the sign-off 28 beside the own checks, `make lock-path` and `make
+views`, about 3 hours 20 minutes in all. A `make signoff` of all three
+levels from a clean checkout, which would chain these (about 11 hours 40
+minutes on 8 threads by these figures), has not been run in one piece.
