@@ -94,9 +94,8 @@ margin of its own.
 Stop and resumption
 -------------------
 
-The run was stopped once, in the slew step's ``shift`` session, to land
-commit ec63c03 with no run in progress; the slew step's partial database was
-deleted. ``make`` in the same tree then went on from the slew step, with the
+The run was stopped once, in the slew step's ``shift`` session, before
+commit ec63c03 was made, and the slew step's partial database was deleted. ``make`` in the same tree then went on from the slew step, with the
 same command, at commit ec63c03 (which changed only run records). The
 stages before it were not redone, since their inputs' content had not
 changed.

@@ -197,7 +197,10 @@ four-state simulation passed, and the scan flush passed on all ten chains
 (chain 5, which took ECO 2's flops, 1,324 flops, 64 bits compared, none
 wrong). Clock slew failed at TT on the same four leaf buffer inputs of the
 base as in runs 021 and 027, up to 80.3 ps. ``flow/revisions.mk`` now runs
-the other own checks whatever the floorplan check gives.
+the other own checks whatever the floorplan check gives; ``make
+revision-checks`` at commit 069ab1c on this layout ran the floorplan check
+(the same one failure) and then every other check with the same results,
+and exited with an error.
 
 Stage times on 8 threads: netlist change 3 minutes, ECO stage 1 hour 57
 minutes (three route attempts), drive stage 38 minutes (one route
