@@ -206,3 +206,20 @@ Stage times on 8 threads: netlist change 3 minutes, ECO stage 1 hour 57
 minutes (three route attempts), drive stage 38 minutes (one route
 attempt), setup stage 5 minutes, slew step 6, fill and GDS 3, sign-off 28
 beside the own checks, ``lock-path`` and ``views``.
+
+Release bars
+------------
+
+``signoff run signoff/pab_eco2.toml --release`` in the tree at commit
+069ab1c, on the same layout with 6 jobs, ended::
+
+    SIGNOFF PASS pab_eco2: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with ``record`` comparing the 21 recorded figures (all passed) and
+``report.json`` giving ``release: true``. Its mutant draw left three
+survivors: ``rtl/pab_booth_pkg.sv:11`` (all), and ``rtl/pab_regs.sv:223``
+and ``rtl/pab_spectrum_store.sv:145`` (control), the ones the README lists.
+It took 2,415 seconds. The base and ECO 1 have not had a release run.
+Release 1.0 is not declared, because two of our own checks miss (clock slew
+at the base's leaf buffers, and the floorplan check's starting utilization
+on this revision).

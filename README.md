@@ -61,7 +61,8 @@ own checks miss: clock slew at four leaf buffer inputs of the base's clock
 tree, which every revision keeps (pending row, three fixes failed), and the
 floorplan check's starting utilization on ECO 2, whose patched RTL
 synthesizes to 46.1% of the frozen core against at most 46% (pending row,
-no fix tried).
+no fix tried). The sign-off command's release bars (`signoff run
+--release`) were run on `pab_eco2` only and passed (`runs/028_eco2.rst`).
 
 * Base (`pab`): `make signoff RECORD=1` from an empty build folder (run 021,
   commit 816b03c, 3 hours 48 minutes on 8 threads) ended SIGNOFF PASS, with
