@@ -151,7 +151,9 @@ Open:
   signoff` at this commit has not been run. The own checks' corner loader
   (`scripts/load_corner.tcl`) now adds the module levels that an ECO's cell
   names need (`flow/eco_modules.tcl`); on run 018's final layout it adds
-  none.
+  none. The views' timing model step (`flow/views.tcl`, commit 7f0897f)
+  does the same and fails on a parasitics name that the database lacks; the
+  base's views have not been written again with it.
 * The ECO's release step names every net of a report at once, so a marker on
   a held net hides a marker on a new net alone, and in run 018 that cost one
   route attempt. A rule with a margin for each marker (commit b1c1d30) was
