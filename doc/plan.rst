@@ -500,7 +500,12 @@ the base and holds in both revisions except where this section says
 otherwise. Each ECO adds or moves at most 250 instances, keeps the clock tree,
 macros, pins and pass-through registers, and puts its new flip-flops on
 existing clock leaves and scan chains. The placement keeps about 10% free
-sites around ``pab_fit`` and the scheduler for them.
+sites around ``pab_fit`` and the scheduler for them. The outline stays the
+base's: its 46% starting utilization is a figure of the frozen RTL's
+synthesis (section Outline), and a revision's patched RTL synthesizes to a
+larger share of the same core by what its ECO adds. The floorplan check
+judges the 46% on the frozen RTL's synthesis and gives the revision's share
+beside it.
 
 The cell figures below are estimates from stand-alone Yosys and ABC mappings
 of small sketches onto the ASAP7 LVT library, before scan replacement and

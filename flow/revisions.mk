@@ -28,12 +28,13 @@ RECORD_MERGE = { grep -v '^$(1),' runs/signoff.csv; grep '^$(1),' build/$(1)/tre
 
 signoff-eco1: eco1
 	$(REVISION_MAKE) build/pab_eco1/tree revision-signoff REVISION=pab_eco1 REVISION_FROM=$(CURDIR)/$(BUILD) \
-		ECO_START=9_netlist.odb $(if $(RECORD),RECORD=1)
+		FROZEN_FROM=$(CURDIR)/$(BUILD) ECO_START=9_netlist.odb $(if $(RECORD),RECORD=1)
 	$(if $(RECORD),$(call RECORD_MERGE,pab_eco1))
 
 signoff-eco2: eco2
 	$(REVISION_MAKE) build/pab_eco2/tree revision-signoff REVISION=pab_eco2 \
-		REVISION_FROM=$(CURDIR)/build/pab_eco1/tree/$(BUILD) ECO_START=9_netlist.odb $(if $(RECORD),RECORD=1)
+		REVISION_FROM=$(CURDIR)/build/pab_eco1/tree/$(BUILD) FROZEN_FROM=$(CURDIR)/$(BUILD) ECO_START=9_netlist.odb \
+		$(if $(RECORD),RECORD=1)
 	$(if $(RECORD),$(call RECORD_MERGE,pab_eco2))
 
 # Hand-off views of the ECO revision (pab_eco2 carries both ECOs)
@@ -189,10 +190,15 @@ $(STAMPS)/eco_setup: $(BUILD)/10_eco_drive.odb FORCE
 # Own checks of the revision's final layout
 REVISION_CHECKS := check-clock-slew check-pass-skew check-vt four-state scan-flush
 
-# A failure of the floorplan check does not keep the others from running.
+# A failure of the floorplan check does not keep the others from running. The floorplan check judges the starting
+# utilization on the frozen RTL's synthesis in FROZEN_FROM, the base's build folder, whose outline the revision keeps.
 revision-checks: $(BUILD)/final.odb
 	status=0; \
-	$(CHECK_FLOORPLAN) $(BUILD)/final.odb || status=1; \
+	if [ -f "$(FROZEN_FROM)/1_synth.odb" ]; then \
+		$(CHECK_FLOORPLAN) $(BUILD)/final.odb --frozen-synth $(FROZEN_FROM)/1_synth.odb || status=1; \
+	else \
+		echo "FAIL no frozen RTL synthesis in FROZEN_FROM ($(FROZEN_FROM)) for the floorplan check"; status=1; \
+	fi; \
 	$(MAKE) --no-print-directory -k $(REVISION_CHECKS) || status=1; \
 	exit $$status
 

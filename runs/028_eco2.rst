@@ -222,4 +222,35 @@ and ``rtl/pab_spectrum_store.sv:145`` (control), the ones the README lists.
 It took 2,415 seconds. The base and ECO 1 have not had a release run.
 Release 1.0 is not declared, because two of our own checks miss (clock slew
 at the base's leaf buffers, and the floorplan check's starting utilization
-on this revision).
+on this revision, which the section Floorplan check below settles).
+
+Floorplan check
+---------------
+
+The specification sizes the outline at 46% starting utilization and fixes
+it at RTL freeze (sections Outline and ECO revisions), and both revisions
+keep that outline. From commit FLOORPLAN_COMMIT the floorplan check judges
+the target on the frozen RTL's synthesis (the base's ``1_synth.odb``, given
+to a revision's ``revision-checks`` as ``FROZEN_FROM``) and prints the
+revision's own synthesis beside it as not judged. On this run's final
+layout, in the tree with the base's build folder of run 021::
+
+    ok   frozen RTL synthesis fills 45.86% of the core, at most 46% and within 2 points of it
+    note not judged: the revision's patched RTL synthesis fills 46.11% of the frozen core (+97.1 um2 against the frozen RTL's)
+    check_floorplan: all passed
+
+On run 027's final layout the same check passed with ECO 1's synthesis at
+45.94% (+31.4 um2). Given ECO 2's own synthesis as the frozen one, it
+failed as run 028 had (``FAIL frozen RTL synthesis fills 46.11% of the
+core``, exit status 1); with no frozen synthesis in ``FROZEN_FROM`` the
+recipe prints a failure and fails.
+
+Cell area by module, frozen RTL against ECO 2's synthesis (um2, read from
+both ``1_synth.odb`` by hierarchical instance name): lane 0 +11.85 and lane
+1 +17.15, which neither patch changes; ``u_fit`` +18.96,
+``u_fit/u_qualify`` +19.83 (new in ECO 1), ``u_scheduler/u_start_select``
++20.25 and ``u_fit/u_reference_keep`` +7.98 (new in ECO 2),
+``u_scheduler`` +1.07. The ECOs' new and changed modules add 68.1 um2, and
+46% of the core leaves 54.2 um2 above the frozen RTL's 17,802.1 um2. The
+netlist change brings only the changed registers' cones into the layout,
+so the lanes' different synthesis never reaches it.

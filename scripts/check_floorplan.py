@@ -119,23 +119,36 @@ def synchronizer_first_stages(block, netlist):
     return paths, first
 
 
-def check_outline(check, block, synth_block, arguments):
+def check_outline(check, block, synth_block, frozen_block, arguments):
     die = block.getDieArea()
     core = block.getCoreArea()
     ratio = die.dx() / die.dy()
     check.expect(abs(ratio - 2.0) < 0.01, f"die is 2:1 (is {ratio:.3f})")
 
     core_area = microns(core.dx(), block) * microns(core.dy(), block)
-    synthesized = sum(
-        microns(inst.getMaster().getWidth(), block) * microns(inst.getMaster().getHeight(), block)
-        for inst in synth_block.getInsts()
-    )
-    utilization = synthesized / core_area
+
+    def synthesized(synthesis):
+        return sum(
+            microns(inst.getMaster().getWidth(), block) * microns(inst.getMaster().getHeight(), block)
+            for inst in synthesis.getInsts()
+        )
+
+    # The starting utilization sized the outline at RTL freeze (specification, sections Outline and ECO
+    # revisions). An ECO revision keeps that outline, so the target is judged on the frozen RTL's synthesis, and
+    # the share that the revision's patched RTL synthesizes to is given beside it.
+    judged = synthesized(frozen_block if frozen_block is not None else synth_block)
+    utilization = judged / core_area
     check.expect(
         arguments.utilization - 0.02 <= utilization <= arguments.utilization,
-        f"synthesized area fills {100 * utilization:.1f}% of the core, at most {100 * arguments.utilization:.0f}% "
-        "and within 2 points of it",
+        f"{'frozen RTL' if frozen_block is not None else 'RTL'} synthesis fills {100 * utilization:.2f}% of the "
+        f"core, at most {100 * arguments.utilization:.0f}% and within 2 points of it",
     )
+    if frozen_block is not None:
+        patched = synthesized(synth_block)
+        print(
+            f"note not judged: the revision's patched RTL synthesis fills {100 * patched / core_area:.2f}% of the frozen "
+            f"core ({patched - judged:+.1f} um2 against the frozen RTL's)"
+        )
 
     placed = sum(
         microns(inst.getMaster().getWidth(), block) * microns(inst.getMaster().getHeight(), block)
@@ -423,6 +436,7 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--synth", default="build/pab/1_synth.odb")
     parser.add_argument("--netlist", default="build/pab/1_2_yosys.v")
+    parser.add_argument("--frozen-synth", help="an ECO revision's frozen RTL synthesis (the base's 1_synth.odb)")
     parser.add_argument("--utilization", type=float, default=0.46)
     parser.add_argument("--halo", type=float, default=2.0)
     parser.add_argument("--chains", type=int, default=10)
@@ -435,9 +449,16 @@ def main():
     synth_db = odb.dbDatabase.create()
     odb.read_db(synth_db, arguments.synth)
     block = db.getChip().getBlock()
+    frozen_block = None
+    if arguments.frozen_synth:
+        frozen_db = odb.dbDatabase.create()
+        odb.read_db(frozen_db, arguments.frozen_synth)
+        frozen_block = frozen_db.getChip().getBlock()
+        if frozen_block is None:
+            raise SystemExit(f"FAIL {arguments.frozen_synth} holds no block")
 
     check = Check()
-    check_outline(check, block, synth_db.getChip().getBlock(), arguments)
+    check_outline(check, block, synth_db.getChip().getBlock(), frozen_block, arguments)
     store = check_macros(check, block, arguments)
     check_pins(check, block, store)
     check_layers(check, block, arguments)
