@@ -229,7 +229,7 @@ Floorplan check
 
 The specification sizes the outline at 46% starting utilization and fixes
 it at RTL freeze (sections Outline and ECO revisions), and both revisions
-keep that outline. From commit FLOORPLAN_COMMIT the floorplan check judges
+keep that outline. From commit 6ebfa0f the floorplan check judges
 the target on the frozen RTL's synthesis (the base's ``1_synth.odb``, given
 to a revision's ``revision-checks`` as ``FROZEN_FROM``) and prints the
 revision's own synthesis beside it as not judged. On this run's final

@@ -84,7 +84,7 @@ frozen synthesis (`runs/028_eco2.rst`, section Floorplan check).
   own checks of pass-through skew, SLVT share, four-state simulation and the
   scan flush of all ten chains (chain 5 now 1,324 flops) pass; clock slew
   misses as above. Its floorplan check failed on the patched RTL's
-  starting utilization in run 028, and passes at commit FLOORPLAN_COMMIT on
+  starting utilization in run 028, and passes at commit 6ebfa0f on
   run 028's layout with the target judged on the frozen RTL.
 
 Closed:
