@@ -214,6 +214,13 @@ Open:
   within the bars (29 of 30, 18 of 20). The `apb_reset` run now also pulses
   `presetn` in each cycle of a peak-log read and checks the next access
   (specification cases, not a catch of this mutant).
+* The ECO stage (`flow/eco.tcl`) reads its parasitics without the module
+  levels that `flow/eco_modules.tcl` adds, so its repair does not see the
+  wires of the cells that a netlist change puts under a new level (ECO 1's
+  `u_fit/u_qualify`, ECO 2's `u_scheduler/u_start_select` and
+  `u_fit/u_reference_keep`). The drive and setup stages that follow add the
+  levels and time those wires, and the sign-off judges them. The stage is
+  left as runs 027 and 028 ran it, so that make rebuilds their layouts.
 * The Liberty models carry no on-chip variation, since `write_timing_model`
   sets the SDC's derates aside (doc/integration.rst).
 
