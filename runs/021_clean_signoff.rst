@@ -82,3 +82,18 @@ should, the ECO slew step's new case included::
     FAIL SLVT share 11.3% of the logic instances, at most 5%
     FAIL core_clk_port5920 is wired differently
     Error: eco_slew.tcl, 64 2 pins over the slew limit after the swap
+
+Release bars
+------------
+
+``signoff run signoff/pab.toml --release`` with the configuration at commit
+149c900, on this run's layout with 6 jobs, ended::
+
+    SIGNOFF PASS pab: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with ``record`` comparing the 20 recorded figures (all passed) and
+``report.json`` giving ``release: true``. Its mutant draw left five
+survivors: ``rtl/pab_fit.sv:138`` (two), ``rtl/pab_booth_pkg.sv:11`` (all),
+``rtl/pab_lane.sv:73`` and ``rtl/pab_spectrum_store.sv:145`` (control), the
+ones the README lists. It took 1,922 seconds. Release 1.0 is not declared,
+because our own clock slew check misses (pending row).

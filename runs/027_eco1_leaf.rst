@@ -176,3 +176,18 @@ Stage times on 8 threads: netlist change 4 minutes, ECO stage about 2 hours
 10 minutes, drive stage about 1 hour 40 minutes (three route attempts),
 setup stage 5 minutes, slew step 5 minutes, fill and GDS 3 minutes,
 sign-off 23 minutes beside the own checks.
+
+Release bars
+------------
+
+``signoff run signoff/pab_eco1.toml --release`` in the tree with the
+configuration at commit 149c900, on this run's layout with 6 jobs, ended::
+
+    SIGNOFF PASS pab_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+with ``record`` comparing the 21 recorded figures (all passed) and
+``report.json`` giving ``release: true``. Its mutant draw left two
+survivors, ``rtl/pab_booth_pkg.sv:11`` (all) and
+``rtl/pab_spectrum_store.sv:145`` (control). It took 2,069 seconds.
+Release 1.0 is not declared, because our own clock slew check misses
+(pending row).

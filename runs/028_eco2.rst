@@ -219,7 +219,7 @@ with ``record`` comparing the 21 recorded figures (all passed) and
 ``report.json`` giving ``release: true``. Its mutant draw left three
 survivors: ``rtl/pab_booth_pkg.sv:11`` (all), and ``rtl/pab_regs.sv:223``
 and ``rtl/pab_spectrum_store.sv:145`` (control), the ones the README lists.
-It took 2,415 seconds. The base and ECO 1 have not had a release run.
+It took 2,415 seconds. The base and ECO 1 had theirs later (their records, section Release bars).
 Release 1.0 is not declared, because two of our own checks miss (clock slew
 at the base's leaf buffers, and the floorplan check's starting utilization
 on this revision, which the section Floorplan check below settles).

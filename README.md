@@ -59,8 +59,11 @@ The block is not signed off, and release 1.0 is not declared. The sign-off
 command passes all three levels, the base, ECO 1 and ECO 2, but one of our
 own checks misses at every level: clock slew at four leaf buffer inputs of
 the base's clock tree, which every revision keeps (pending row, three fixes
-failed). The sign-off command's release bars (`signoff run --release`) were
-run on `pab_eco2` only and passed (`runs/028_eco2.rst`).
+failed). The sign-off command's release bars (`signoff run --release`) pass
+at every level: the base on run 021's layout (28 passed, `record` 20 of 20,
+`runs/021_clean_signoff.rst`), ECO 1 on run 027's (29 passed, 21 of 21,
+`runs/027_eco1_leaf.rst`) and ECO 2 on run 028's (29 passed, 21 of 21,
+`runs/028_eco2.rst`), each with `release: true` in its report.
 
 The floorplan check no longer judges an ECO revision's patched RTL against
 the starting utilization of 46%. That target sized the outline at RTL
