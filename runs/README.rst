@@ -385,6 +385,17 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 0 (routing), 0 (deck)
      - +217, 0 moved, 17 removed, 9 resized, 768 nets rerouted
      - 11,937
+   * - 029
+     - ``make signoff RECORD=1`` from a clean checkout at eb96485: the base
+       to SIGNOFF PASS, run 021's layout byte for byte; stopped after ECO
+       1's netlist change
+     - +44.6
+     - 0
+     - +5.1
+     - 0
+     - 0 (routing), 0 (deck)
+     - 84,590
+     - 11,884
 
 Records
 -------
@@ -450,3 +461,7 @@ Records
   ``pab_eco2`` (setup +3.8 ps at SS after seven SLVT swaps, hold +4.6 ps at
   FF, 217 cells added), the ``lock_status`` path on the routed layout, and
   the revision's views.
+* ``029_clean_chain.rst``: ``make signoff`` from a clean checkout, the base
+  to SIGNOFF PASS equal to run 021 byte for byte, the base's views written
+  again with the current views script, and the stop after ECO 1's netlist
+  change.

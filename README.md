@@ -22,7 +22,8 @@ The RTL is frozen at commit 8dd87da (specification, section RTL freeze). The
 base's figures come from run 021, `make signoff RECORD=1` from an empty build
 folder at commit 816b03c (`runs/021_clean_signoff.rst`), unless a row names
 another run. Run 021 rebuilt run 018's layout byte for byte, so run 018's
-figures and picture stand for it. ECO 1's (`pab_eco1`) come from run 027,
+figures and picture stand for it, and run 029, from a clean checkout of
+commit eb96485, rebuilt run 021's with the same sign-off figures. ECO 1's (`pab_eco1`) come from run 027,
 its revision sign-off in its tree on run 018's layout, with the flow at
 commit 652b2aa and resumed at commit ec63c03 (`runs/027_eco1_leaf.rst`).
 ECO 2's (`pab_eco2`, which carries both ECOs) come from run 028, its
@@ -116,7 +117,7 @@ Closed:
   driver of a net still over the slew limit its cell's SLVT flavour, with
   no new wiring; it is seen to fail on a copy with an INVxp33 driver
   (`make test-backend-checks`, run 021).
-* The base's hand-off views (`make views-base`, written in run 021): abstract LEF, Liberty at SS, TT and FF,
+* The base's hand-off views (`make views-base`, written in run 021 and again with the current views script in run 029): abstract LEF, Liberty at SS, TT and FF,
   netlists, SPEF, DEF, GDS, SDC, and a pin-order file for each edge whose
   east order is checked against the east neighbour's (`scripts/pin_order.py`),
   each model, the LEF and the pin files read back.
@@ -156,19 +157,16 @@ Open:
   unbalanced the tree and took 9,845 hold buffers (run 011). The driver of
   the worst net is already a BUFx24, so the far wire sets the slew. The
   sign-off's own clock check, at the registers, passes.
-* Run 021 ran at commit 816b03c. Later commits change the ECO revisions'
-  scripts and the `signoff` target, which now goes on to both revisions.
-  Of the base's stage inputs only `flow/eco_slew.tcl` changed (commit
-  672fc38): it now takes its input names from the environment, with the old
-  names as default, so a `make` in an existing build redoes the base's slew
-  step. Run by hand on run 021's routed database with both modes, the new
-  script wrote a database identical to run 021's byte for byte. A `make
-  signoff` at this commit has not been run. The own checks' corner loader
-  (`scripts/load_corner.tcl`) now adds the module levels that an ECO's cell
-  names need (`flow/eco_modules.tcl`); on run 018's final layout it adds
-  none. The views' timing model step (`flow/views.tcl`, commit 7f0897f)
-  does the same and fails on a parasitics name that the database lacks; the
-  base's views have not been written again with it.
+* `make signoff` has not run from a clean checkout to its end in one
+  piece: the base takes about 3 hours 48 minutes, ECO 1 about 4 hours 30
+  and ECO 2 about 3 hours 20 on 8 threads, more than the machine runs
+  without a stop. Run 029 (`runs/029_clean_chain.rst`) ran it from a clean
+  checkout of commit eb96485: the base rebuilt run 021's layout byte for
+  byte to SIGNOFF PASS, the base's views were written again with the
+  current views script (equal to run 021's but for dates), and ECO 1's
+  netlist change equalled run 027's; the run was stopped ahead of ECO 1's
+  ECO stage. ECO 1's and ECO 2's layouts from that checkout are not yet
+  built, so their figures still come from runs 027 and 028.
 * The ECO's release step names every net of a report at once, so a marker on
   a held net hides a marker on a new net alone, and in run 018 that cost one
   route attempt. A rule with a margin for each marker (commit b1c1d30) was
