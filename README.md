@@ -81,7 +81,9 @@ frozen synthesis (`runs/028_eco2.rst`, section Floorplan check).
 * Base (`pab`): `make signoff RECORD=1` from an empty build folder (run 021,
   commit 816b03c, 3 hours 48 minutes on 8 threads) ended SIGNOFF PASS, with
   the outline goal. Every own check passed except clock slew at the leaf
-  buffers, so the target itself exits with an error.
+  buffers, so the target itself exits with an error. Run 029 (a clean
+  checkout of commit eb96485) repeated it byte for byte, with the same
+  verdicts.
 * ECO 1 (`pab_eco1`): run 027 ended SIGNOFF PASS on its layout, with the
   same own checks passing and the same clock slew miss.
 * ECO 2 (`pab_eco2`): run 028 ended SIGNOFF PASS on its layout. Its
