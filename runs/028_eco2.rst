@@ -254,3 +254,11 @@ both ``1_synth.odb`` by hierarchical instance name): lane 0 +11.85 and lane
 46% of the core leaves 54.2 um2 above the frozen RTL's 17,802.1 um2. The
 netlist change brings only the changed registers' cones into the layout,
 so the lanes' different synthesis never reaches it.
+
+``make revision-checks`` in the tree at commit 1d1c9d1, on this layout with
+``FROZEN_FROM`` naming run 021's build folder, then passed the floorplan
+check as above, and pass-through skew at SS, TT and FF, the SLVT share
+(11.3%), the four-state simulation and the scan flush; it failed only on
+clock slew at the base's four leaf buffer inputs (up to 80.3 ps at TT), the
+pending row. Without ``FROZEN_FROM`` the recipe printed ``FAIL no frozen RTL
+synthesis in FROZEN_FROM () for the floorplan check`` and failed.

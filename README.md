@@ -90,8 +90,9 @@ frozen synthesis (`runs/028_eco2.rst`, section Floorplan check).
   own checks of pass-through skew, SLVT share, four-state simulation and the
   scan flush of all ten chains (chain 5 now 1,324 flops) pass; clock slew
   misses as above. Its floorplan check failed on the patched RTL's
-  starting utilization in run 028, and passes at commit 6ebfa0f on
-  run 028's layout with the target judged on the frozen RTL.
+  starting utilization in run 028; `make revision-checks` at commit 1d1c9d1
+  on run 028's layout, with the target judged on the frozen RTL, passes
+  every own check but clock slew.
 
 Closed:
 
