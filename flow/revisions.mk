@@ -22,20 +22,26 @@ bench-eco2: eco-trees
 	$(REVISION_MAKE) build/pab_eco2/tree test-model bench
 
 # Sign-off of a revision, with its own checks beside it, inside its tree. With RECORD=1 the tree's recorded figures
-# replace the revision's rows of runs/signoff.csv.
+# replace the revision's rows of runs/signoff.csv even when an own check fails, as the base's figures are recorded,
+# and the target still fails then. The failure is kept in a file, so that a dry run (make -n) merges nothing.
 RECORD_MERGE = { grep -v '^$(1),' runs/signoff.csv; grep '^$(1),' build/$(1)/tree/runs/signoff.csv; } \
 	> runs/signoff.csv.partial && mv runs/signoff.csv.partial runs/signoff.csv
 
 signoff-eco1: eco1
-	$(REVISION_MAKE) build/pab_eco1/tree revision-signoff REVISION=pab_eco1 REVISION_FROM=$(CURDIR)/$(BUILD) \
-		FROZEN_FROM=$(CURDIR)/$(BUILD) ECO_START=9_netlist.odb $(if $(RECORD),RECORD=1)
+	@rm -f build/pab_eco1/signoff.failed
+	-$(REVISION_MAKE) build/pab_eco1/tree revision-signoff REVISION=pab_eco1 REVISION_FROM=$(CURDIR)/$(BUILD) \
+		FROZEN_FROM=$(CURDIR)/$(BUILD) ECO_START=9_netlist.odb $(if $(RECORD),RECORD=1) \
+		|| { touch build/pab_eco1/signoff.failed; exit 1; }
 	$(if $(RECORD),$(call RECORD_MERGE,pab_eco1))
+	@[ ! -f build/pab_eco1/signoff.failed ] || { echo "pab_eco1: the sign-off or an own check failed"; exit 1; }
 
 signoff-eco2: eco2
-	$(REVISION_MAKE) build/pab_eco2/tree revision-signoff REVISION=pab_eco2 \
+	@rm -f build/pab_eco2/signoff.failed
+	-$(REVISION_MAKE) build/pab_eco2/tree revision-signoff REVISION=pab_eco2 \
 		REVISION_FROM=$(CURDIR)/build/pab_eco1/tree/$(BUILD) FROZEN_FROM=$(CURDIR)/$(BUILD) ECO_START=9_netlist.odb \
-		$(if $(RECORD),RECORD=1)
+		$(if $(RECORD),RECORD=1) || { touch build/pab_eco2/signoff.failed; exit 1; }
 	$(if $(RECORD),$(call RECORD_MERGE,pab_eco2))
+	@[ ! -f build/pab_eco2/signoff.failed ] || { echo "pab_eco2: the sign-off or an own check failed"; exit 1; }
 
 # Hand-off views of the ECO revision (pab_eco2 carries both ECOs)
 .PHONY: views-eco
