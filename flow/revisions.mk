@@ -198,8 +198,9 @@ REVISION_CHECKS := check-clock-slew check-pass-skew check-vt four-state scan-flu
 
 # A failure of the floorplan check does not keep the others from running. The floorplan check judges the starting
 # utilization on the frozen RTL's synthesis in FROZEN_FROM, the base's build folder, whose outline the revision keeps.
+# The recipe is not echoed, so that its FAIL text does not show in the summary that revision-signoff greps from the log.
 revision-checks: $(BUILD)/final.odb
-	status=0; \
+	@status=0; \
 	if [ -f "$(FROZEN_FROM)/1_synth.odb" ]; then \
 		$(CHECK_FLOORPLAN) $(BUILD)/final.odb --frozen-synth $(FROZEN_FROM)/1_synth.odb || status=1; \
 	else \
