@@ -396,6 +396,16 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 0 (routing), 0 (deck)
      - 84,590
      - 11,884
+   * - 030
+     - ``make signoff-eco1 RECORD=1`` in run 029's clone at bdd252d: ECO 1
+       from its ECO stage to SIGNOFF PASS, run 027's layout byte for byte
+     - +0.5 (sign-off)
+     - 0
+     - +4.6 (sign-off, FF)
+     -
+     - 0 (routing), 0 (deck)
+     - +154, 0 moved, 9 removed, 4 resized
+     - 11,908
 
 Records
 -------
@@ -465,3 +475,6 @@ Records
   to SIGNOFF PASS equal to run 021 byte for byte, the base's views written
   again with the current views script, and the stop after ECO 1's netlist
   change.
+* ``030_clean_eco1.rst``: ``make signoff-eco1`` in the same clone, ECO 1
+  to SIGNOFF PASS equal to run 027 byte for byte, stage by stage, and two
+  faults of the make recipes fixed after it.

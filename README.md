@@ -25,7 +25,10 @@ another run. Run 021 rebuilt run 018's layout byte for byte, so run 018's
 figures and picture stand for it, and run 029, from a clean checkout of
 commit eb96485, rebuilt run 021's with the same sign-off figures. ECO 1's (`pab_eco1`) come from run 027,
 its revision sign-off in its tree on run 018's layout, with the flow at
-commit 652b2aa and resumed at commit ec63c03 (`runs/027_eco1_leaf.rst`).
+commit 652b2aa and resumed at commit ec63c03 (`runs/027_eco1_leaf.rst`);
+run 030 rebuilt that layout byte for byte from the same clean checkout,
+pulled to commit bdd252d, with the same sign-off figures
+(`runs/030_clean_eco1.rst`).
 ECO 2's (`pab_eco2`, which carries both ECOs) come from run 028, its
 revision sign-off in its tree on run 027's layout, with the flow at commit
 ec63c03 and the views at 7f0897f (`runs/028_eco2.rst`). Timing is at the slow
@@ -85,7 +88,9 @@ frozen synthesis (`runs/028_eco2.rst`, section Floorplan check).
   checkout of commit eb96485) repeated it byte for byte, with the same
   verdicts.
 * ECO 1 (`pab_eco1`): run 027 ended SIGNOFF PASS on its layout, with the
-  same own checks passing and the same clock slew miss.
+  same own checks passing and the same clock slew miss. Run 030 (`make
+  signoff-eco1` in run 029's clean checkout) rebuilt it byte for byte in
+  3 hours 21 minutes from the ECO stage, with the same verdicts.
 * ECO 2 (`pab_eco2`): run 028 ended SIGNOFF PASS on its layout. Its
   own checks of pass-through skew, SLVT share, four-state simulation and the
   scan flush of all ten chains (chain 5 now 1,324 flops) pass; clock slew
@@ -161,15 +166,17 @@ Open:
   the worst net is already a BUFx24, so the far wire sets the slew. The
   sign-off's own clock check, at the registers, passes.
 * `make signoff` has not run from a clean checkout to its end in one
-  piece: the base takes about 3 hours 48 minutes, ECO 1 about 4 hours 30
+  piece: the base takes about 3 hours 48 minutes, ECO 1 about 3 hours 30
   and ECO 2 about 3 hours 20 on 8 threads, more than the machine runs
   without a stop. Run 029 (`runs/029_clean_chain.rst`) ran it from a clean
   checkout of commit eb96485: the base rebuilt run 021's layout byte for
   byte to SIGNOFF PASS, the base's views were written again with the
   current views script (equal to run 021's but for dates), and ECO 1's
-  netlist change equalled run 027's; the run was stopped ahead of ECO 1's
-  ECO stage. ECO 1's and ECO 2's layouts from that checkout are not yet
-  built, so their figures still come from runs 027 and 028.
+  netlist change equalled run 027's. Run 030 (`runs/030_clean_eco1.rst`)
+  went on in the same clone with `make signoff-eco1`, which rebuilt run
+  027's layout byte for byte to SIGNOFF PASS. ECO 2's layout and the ECO
+  revision's views from that checkout are not yet built, so their figures
+  still come from run 028.
 * The ECO's release step names every net of a report at once, so a marker on
   a held net hides a marker on a new net alone, and in run 018 that cost one
   route attempt. A rule with a margin for each marker (commit b1c1d30) was
