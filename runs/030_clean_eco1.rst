@@ -1,5 +1,5 @@
-Run 030: ``make signoff`` from a clean checkout, ECO 1
-=====================================================
+Run 030: ``make signoff`` from a clean checkout, ECO 1 and ECO 2's layout
+========================================================================
 
 Run 029's clone (a clean checkout of commit eb96485, see
 ``runs/029_clean_chain.rst``) was pulled to commit bdd252d, which changes
@@ -79,9 +79,49 @@ flow after this run; neither touches a stage or its result:
   although the check passed. The recipe is no longer echoed (commit
   baf6bfd).
 
+ECO 2 up to its GDS
+-------------------
+
+In the same clone, ECO 2's stages then ran one make target after the other
+inside its tree, each with the variables that ``make signoff-eco2`` passes
+(``REVISION=pab_eco2``, ECO 1's build folder of this clone as
+``REVISION_FROM``, ``ECO_START=9_netlist.odb``, ``NUM_CORES=8``): first
+``build/pab/10_eco.odb``, then ``build/pab/10_eco_drive.odb``, then
+``build/pab/final.gds``. They ran alone on the machine, and stopped at the
+GDS because the sign-off (28 minutes in run 028) could not finish before
+the machine's stop. Against run 028's files:
+
+==================  ==========  ==========  =====================================
+Stage               Run 030     Run 028     Result against run 028's file
+==================  ==========  ==========  =====================================
+Synthesis and       4 min       3 min       ``1_synth.odb``, ``9_netlist.odb``
+netlist change                              equal
+ECO stage           1 h 25 min  1 h 57 min  ``10_eco.odb`` equal; three route
+                                            attempts as in run 028 (49, 1
+                                            violations, then all 16 new
+                                            markers set aside); ``func``
+                                            setup at SS -38.2 ps after it, as
+                                            in run 028, left to the setup
+                                            stage
+Drive stage         30 min      38 min      ``10_eco_drive.odb`` equal; one
+                                            driver sized, two hold buffers,
+                                            one route attempt
+Setup stage         4 min       5 min       ``10_eco_setup.odb`` equal; seven
+                                            SLVT swaps, setup +3.8 ps at SS
+Slew step           4 min       6 min       ``10_eco_slew.odb`` equal; no swap
+Fill, GDS           2 min       3 min       ``final.odb``, ``final.def`` equal;
+                                            ``final.spef`` differs only in its
+                                            ``*DATE`` line, ``final.gds`` only
+                                            in the date fields of its BGNLIB
+                                            and BGNSTR records (167 records)
+==================  ==========  ==========  =====================================
+
+So ECO 2's layout, too, rebuilds exactly from the committed files.
+
 Next
 ----
 
-The run went no further than ECO 1. ECO 2 (about 3 hours 20 minutes in run
-028) and its views follow with ``make signoff-eco2 views-eco RECORD=1`` in
-the same clone.
+``make signoff-eco2 views-eco RECORD=1`` in the same clone, pulled to the
+commit that fixes the record merge, runs ECO 2's sign-off, its own checks
+and the ECO revision's views on this layout; every stage before them is
+reused by content.

@@ -398,7 +398,8 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 11,884
    * - 030
      - ``make signoff-eco1 RECORD=1`` in run 029's clone at bdd252d: ECO 1
-       from its ECO stage to SIGNOFF PASS, run 027's layout byte for byte
+       from its ECO stage to SIGNOFF PASS, run 027's layout byte for byte;
+       then ECO 2's stages to its GDS, run 028's layout byte for byte
      - +0.5 (sign-off)
      - 0
      - +4.6 (sign-off, FF)
@@ -476,5 +477,6 @@ Records
   again with the current views script, and the stop after ECO 1's netlist
   change.
 * ``030_clean_eco1.rst``: ``make signoff-eco1`` in the same clone, ECO 1
-  to SIGNOFF PASS equal to run 027 byte for byte, stage by stage, and two
-  faults of the make recipes fixed after it.
+  to SIGNOFF PASS equal to run 027 byte for byte, stage by stage, two
+  faults of the make recipes fixed after it, and ECO 2's stages up to its
+  GDS, equal to run 028's.

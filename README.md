@@ -174,9 +174,10 @@ Open:
   current views script (equal to run 021's but for dates), and ECO 1's
   netlist change equalled run 027's. Run 030 (`runs/030_clean_eco1.rst`)
   went on in the same clone with `make signoff-eco1`, which rebuilt run
-  027's layout byte for byte to SIGNOFF PASS. ECO 2's layout and the ECO
-  revision's views from that checkout are not yet built, so their figures
-  still come from run 028.
+  027's layout byte for byte to SIGNOFF PASS, and then ECO 2's stages
+  rebuilt run 028's layout byte for byte up to its GDS. ECO 2's sign-off,
+  its own checks and the ECO revision's views from that checkout have not
+  run yet, so their figures still come from run 028.
 * The ECO's release step names every net of a report at once, so a marker on
   a held net hides a marker on a new net alone, and in run 018 that cost one
   route attempt. A rule with a margin for each marker (commit b1c1d30) was
