@@ -1,5 +1,5 @@
 Run 012: closure run with the scan-enable tree and the new ECO stage
-===================================================================
+====================================================================
 
 This run takes the frozen RTL (commit 8dd87da) from scan stitching towards
 GDS and sign-off with the flow of commit 1b4a026, on 8 threads. It did not

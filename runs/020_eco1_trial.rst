@@ -1,5 +1,5 @@
 Run 020: ECO 1 on the signed-off base, up to its first route attempt
-===================================================================
+====================================================================
 
 The revision's tree target ``build/pab/10_eco.odb`` of ``pab_eco1``, run by
 hand in a clone at commit 4ba187c, with ``REVISION_FROM`` on run 018's

@@ -1,5 +1,5 @@
 Run 027: ECO 1 from its netlist change, new flops near their clock leaf
-======================================================================
+=======================================================================
 
 ``make -C build/pab_eco1/tree revision-signoff REVISION=pab_eco1 RECORD=1``
 ran in a clone at commit 652b2aa on 8 threads, with run 018's signed-off

@@ -1,5 +1,5 @@
 Run 030: ``make signoff`` from a clean checkout, ECO 1 and ECO 2's layout
-========================================================================
+=========================================================================
 
 Run 029's clone (a clean checkout of commit eb96485, see
 ``runs/029_clean_chain.rst``) was pulled to commit bdd252d, which changes
