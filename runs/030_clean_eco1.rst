@@ -121,7 +121,7 @@ So ECO 2's layout, too, rebuilds exactly from the committed files.
 Next
 ----
 
-``make signoff-eco2 views-eco RECORD=1`` in the same clone, pulled to the
-commit that fixes the record merge, runs ECO 2's sign-off, its own checks
-and the ECO revision's views on this layout; every stage before them is
-reused by content.
+Run 031 (``runs/031_clean_eco2.rst``) ran ``make signoff-eco2 views-eco
+RECORD=1`` in the same clone, pulled to commit 4e39d0a: ECO 2's sign-off,
+its own checks and the ECO revision's views on this layout, with every
+stage before them reused by content.

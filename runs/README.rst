@@ -407,6 +407,17 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 0 (routing), 0 (deck)
      - +154, 0 moved, 9 removed, 4 resized
      - 11,908
+   * - 031
+     - ``make signoff-eco2 views-eco RECORD=1`` in the same clone at
+       4e39d0a: ECO 2's sign-off, own checks and views on run 030's
+       layout, completing ``make signoff`` from a clean checkout
+     - +3.8 (sign-off)
+     - 0
+     - +4.6 (sign-off, FF)
+     -
+     - 0 (routing), 0 (deck)
+     - +217, 0 moved, 17 removed, 9 resized
+     - 11,937
 
 Records
 -------
@@ -480,3 +491,7 @@ Records
   to SIGNOFF PASS equal to run 027 byte for byte, stage by stage, two
   faults of the make recipes fixed after it, and ECO 2's stages up to its
   GDS, equal to run 028's.
+* ``031_clean_eco2.rst``: ``make signoff-eco2 views-eco`` in the same
+  clone, ECO 2 to SIGNOFF PASS with run 028's figures, the ECO revision's
+  views equal to run 028's, and ``make signoff`` of all three levels from a
+  clean checkout, stage by stage.

@@ -31,7 +31,10 @@ pulled to commit bdd252d, with the same sign-off figures
 (`runs/030_clean_eco1.rst`).
 ECO 2's (`pab_eco2`, which carries both ECOs) come from run 028, its
 revision sign-off in its tree on run 027's layout, with the flow at commit
-ec63c03 and the views at 7f0897f (`runs/028_eco2.rst`). Timing is at the slow
+ec63c03 and the views at 7f0897f (`runs/028_eco2.rst`); runs 030 and 031
+rebuilt that layout and its views byte for byte (dates aside) from the same
+clean checkout, pulled to commit 4e39d0a, with the same sign-off figures
+(`runs/031_clean_eco2.rst`). Timing is at the slow
 corner (SS, 0.63 V, 100 C) in the `func` mode with the specification's 5%
 derates, 10% on the SRAM macros, 27 ps setup and 8 ps hold uncertainty,
 unless a row says otherwise. Figures that rest on the SRAMs' typical-only
@@ -91,7 +94,9 @@ frozen synthesis (`runs/028_eco2.rst`, section Floorplan check).
   same own checks passing and the same clock slew miss. Run 030 (`make
   signoff-eco1` in run 029's clean checkout) rebuilt it byte for byte in
   3 hours 21 minutes from the ECO stage, with the same verdicts.
-* ECO 2 (`pab_eco2`): run 028 ended SIGNOFF PASS on its layout. Its
+* ECO 2 (`pab_eco2`): run 028 ended SIGNOFF PASS on its layout, and
+  runs 030 and 031 rebuilt it byte for byte from run 029's clean checkout
+  to the same SIGNOFF PASS, own-check verdicts and views. Its
   own checks of pass-through skew, SLVT share, four-state simulation and the
   scan flush of all ten chains (chain 5 now 1,324 flops) pass; clock slew
   misses as above. Its floorplan check failed on the patched RTL's
@@ -165,19 +170,20 @@ Open:
   unbalanced the tree and took 9,845 hold buffers (run 011). The driver of
   the worst net is already a BUFx24, so the far wire sets the slew. The
   sign-off's own clock check, at the registers, passes.
-* `make signoff` has not run from a clean checkout to its end in one
-  piece: the base takes about 3 hours 48 minutes, ECO 1 about 3 hours 30
-  and ECO 2 about 3 hours 20 on 8 threads, more than the machine runs
-  without a stop. Run 029 (`runs/029_clean_chain.rst`) ran it from a clean
-  checkout of commit eb96485: the base rebuilt run 021's layout byte for
-  byte to SIGNOFF PASS, the base's views were written again with the
-  current views script (equal to run 021's but for dates), and ECO 1's
-  netlist change equalled run 027's. Run 030 (`runs/030_clean_eco1.rst`)
-  went on in the same clone with `make signoff-eco1`, which rebuilt run
-  027's layout byte for byte to SIGNOFF PASS, and then ECO 2's stages
-  rebuilt run 028's layout byte for byte up to its GDS. ECO 2's sign-off,
-  its own checks and the ECO revision's views from that checkout have not
-  run yet, so their figures still come from run 028.
+* `make signoff` of all three levels has run from one clean checkout
+  (commit eb96485, pulled to bdd252d and 4e39d0a, which change no stage
+  input), but in three pieces between the machine's stops, each resuming
+  by content from the stages that the last had finished: run 029 (the base
+  to SIGNOFF PASS and its views, 4 hours 32 minutes beside other runs),
+  run 030 (ECO 1 to SIGNOFF PASS, about 3 hours 28 minutes, and ECO 2 to
+  its GDS) and run 031 (ECO 2's sign-off, own checks and views, 24
+  minutes). Every database, DEF, netlist, Liberty view and recorded figure
+  equals the signed-off runs' (021, 027, 028) byte for byte; SPEF and GDS
+  differ only in their date fields. Alone on 8 threads the whole target
+  takes about 9 hours 50 minutes (`runs/031_clean_eco2.rst`, section `make
+  signoff` from a clean checkout), more than the machine runs without a
+  stop. Each level ends SIGNOFF PASS and fails only the clock slew own
+  check, so the target exits with an error, as it should.
 * The ECO's release step names every net of a report at once, so a marker on
   a held net hides a marker on a new net alone, and in run 018 that cost one
   route attempt. A rule with a margin for each marker (commit b1c1d30) was
@@ -385,6 +391,8 @@ unbroken run. In run 028 ECO 2's netlist change took 3 minutes, its ECO
 stage (three route attempts) 1 hour 57 minutes, its drive stage (one route
 attempt) 38 minutes, the setup stage 5, the slew step 6, fill and GDS 3,
 and the sign-off 28 beside the own checks, `make lock-path` and `make
-views`, about 3 hours 20 minutes in all. A `make signoff` of all three
-levels from a clean checkout, which would chain these (about 11 hours 40
-minutes on 8 threads by these figures), has not been run in one piece.
+views`, about 3 hours 20 minutes in all. Runs 029 to 031 ran `make signoff` of all
+three levels from one clean checkout in three pieces, with the base in
+4 hours 32 minutes (beside other runs), ECO 1 in about 3 hours 28 and ECO 2
+in about 2 hours 32, its views included (`runs/031_clean_eco2.rst`); alone,
+with run 021's base, that is about 9 hours 50 minutes.
