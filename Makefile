@@ -208,6 +208,11 @@ include flow/revisions.mk
 # ---------------------------------------------------------------------------
 # Sign-off of the whole block
 
+# make -n runs every recipe line that names $(MAKE). The lines of stages and signoff below, and of revision-checks and
+# revision-signoff in flow/revisions.mk, also start the sign-off command, the own checks or the stage timer, so they
+# call sub-makes through SUBMAKE instead, and a dry run only prints them.
+SUBMAKE = $(MAKE)
+
 # Every stage in order, each rebuilt one timed on the thread counts that the stages pin, then the hand-off views and the own
 # checks beside the sign-off command. Every own check runs (make -k) before the verdict, and any miss fails the target.
 # RECORD=1 adds the run's figures to runs/signoff.csv.
@@ -223,7 +228,7 @@ stages:
 	for stage in $(STAGE_FILES); do \
 		start=$$(date +%s); \
 		before=$$(stat -c %Y $$stage 2> /dev/null || echo none); \
-		$(MAKE) --no-print-directory $$stage || exit 1; \
+		$(SUBMAKE) --no-print-directory $$stage || exit 1; \
 		[ "$$before" = "$$(stat -c %Y $$stage)" ] || \
 			echo "$$(basename $$stage),$(NUM_CORES)/$(BACKEND_CORES),$$(( $$(date +%s) - start ))" >> $(STAGE_TIMES); \
 	done
@@ -237,11 +242,11 @@ scan-flush: $(BUILD)/final.odb
 # The ECO revisions follow the base, each built and signed off in its tree with its own checks (signoff-eco1,
 # signoff-eco2), and then the ECO revision's views; they run even when the base fails, and any failure fails the target.
 signoff: stages power-sources
-	$(MAKE) --no-print-directory -k views-base $(OWN_CHECKS) > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
+	$(SUBMAKE) --no-print-directory -k views-base $(OWN_CHECKS) > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(if $(RECORD),--record) || status=1; \
 	wait $$own || { echo "an own check or the views failed, see $(LOGS)/own_checks.log"; status=1; }; \
 	grep -E 'PASS|FAIL|passed|failed|Error' $(LOGS)/own_checks.log; \
-	$(MAKE) --no-print-directory signoff-eco1 || { echo "pab_eco1 failed its sign-off or own checks"; status=1; }; \
-	$(MAKE) --no-print-directory signoff-eco2 views-eco || { echo "pab_eco2 failed its sign-off, own checks or views"; status=1; }; \
+	$(SUBMAKE) --no-print-directory signoff-eco1 || { echo "pab_eco1 failed its sign-off or own checks"; status=1; }; \
+	$(SUBMAKE) --no-print-directory signoff-eco2 views-eco || { echo "pab_eco2 failed its sign-off, own checks or views"; status=1; }; \
 	exit $$status

@@ -206,11 +206,11 @@ revision-checks: $(BUILD)/final.odb
 	else \
 		echo "FAIL no frozen RTL synthesis in FROZEN_FROM ($(FROZEN_FROM)) for the floorplan check"; status=1; \
 	fi; \
-	$(MAKE) --no-print-directory -k $(REVISION_CHECKS) || status=1; \
+	$(SUBMAKE) --no-print-directory -k $(REVISION_CHECKS) || status=1; \
 	exit $$status
 
 revision-signoff: revision
-	$(MAKE) --no-print-directory -k revision-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
+	$(SUBMAKE) --no-print-directory -k revision-checks > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
 	status=0; \
 	signoff run signoff/$(REVISION).toml --out build/signoff/$(REVISION) -j $(NUM_CORES) $(if $(RECORD),--record) \
 		|| status=1; \
