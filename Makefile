@@ -240,7 +240,8 @@ scan-flush: $(BUILD)/final.odb
 	scripts/scan_flush.sh $<
 
 # The ECO revisions follow the base, each built and signed off in its tree with its own checks (signoff-eco1,
-# signoff-eco2), and then the ECO revision's views; they run even when the base fails, and any failure fails the target.
+# signoff-eco2), and then the ECO revision's views (make -k, so that a failed sign-off or own check of pab_eco2 does not
+# stop them); they run even when the base fails, and any failure fails the target.
 signoff: stages power-sources
 	$(SUBMAKE) --no-print-directory -k views-base $(OWN_CHECKS) > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
 	status=0; \
@@ -248,5 +249,5 @@ signoff: stages power-sources
 	wait $$own || { echo "an own check or the views failed, see $(LOGS)/own_checks.log"; status=1; }; \
 	grep -E 'PASS|FAIL|passed|failed|Error' $(LOGS)/own_checks.log; \
 	$(SUBMAKE) --no-print-directory signoff-eco1 || { echo "pab_eco1 failed its sign-off or own checks"; status=1; }; \
-	$(SUBMAKE) --no-print-directory signoff-eco2 views-eco || { echo "pab_eco2 failed its sign-off, own checks or views"; status=1; }; \
+	$(SUBMAKE) --no-print-directory -k signoff-eco2 views-eco || { echo "pab_eco2 failed its sign-off, own checks or views"; status=1; }; \
 	exit $$status
