@@ -418,6 +418,17 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 0 (routing), 0 (deck)
      - +217, 0 moved, 17 removed, 9 resized
      - 11,937
+   * - 032
+     - ``make signoff RECORD=1`` in the same clone with every stage built,
+       twice (7db1458, 056aacc): all three levels SIGNOFF PASS in one make
+       call; the second run also wrote the ECO revision's views
+     - +44.6, +0.5, +3.8 (sign-off)
+     - 0
+     - +5.1, +4.6, +4.6 (sign-off, FF)
+     -
+     - 0 (routing), 0 (deck)
+     -
+     -
 
 Records
 -------
@@ -495,3 +506,7 @@ Records
   clone, ECO 2 to SIGNOFF PASS with run 028's figures, the ECO revision's
   views equal to run 028's, and ``make signoff`` of all three levels from a
   clean checkout, stage by stage.
+* ``032_signoff_one_piece.rst``: ``make signoff`` in one make call on the
+  clean checkout's built stages, the target's fault that skipped the ECO
+  revision's views after a failed own check, and the dry run that started
+  the sign-off command.

@@ -183,7 +183,15 @@ Open:
   takes about 9 hours 50 minutes (`runs/031_clean_eco2.rst`, section `make
   signoff` from a clean checkout), more than the machine runs without a
   stop. Each level ends SIGNOFF PASS and fails only the clock slew own
-  check, so the target exits with an error, as it should.
+  check, so the target exits with an error, as it should. With every stage
+  built, `make signoff RECORD=1` then ran all three levels' sign-off, own
+  checks and views in one make call in an hour (run 032,
+  `runs/032_signoff_one_piece.rst`, commit 056aacc), with the same
+  verdicts and recorded figures. Its first try (commit 7db1458) ended
+  without the ECO revision's views, since make stopped at ECO 2's failed
+  own check; commit 056aacc runs them under `make -k`. `make -n signoff`
+  now only prints the sign-off command and own checks; before commit
+  7db1458 it started them.
 * The ECO's release step names every net of a report at once, so a marker on
   a held net hides a marker on a new net alone, and in run 018 that cost one
   route attempt. A rule with a margin for each marker (commit b1c1d30) was
