@@ -174,8 +174,11 @@ covered by the run named in the last column.
      - Model tests of the serial compare for both lanes (exist and pass). The
        netlist change on run 014's routed database adds 148 cells with
        32 flip-flops and moves none, and its changed cones were proved equal
-       to the patched synthesis (run 019). Repair and routing are not yet
-       run.
+       to the patched synthesis (run 019). On the signed-off base, ECO 1's
+       routed layout adds 154 cells and moves none: the netlist change's
+       151, two hold buffers of the ECO stage and one of the drive stage
+       (run 027, SIGNOFF PASS for ``pab_eco1``, ``eco_instances`` 154 of
+       at most 250).
    * - E-3
      - The ECO's route destroyed every signal wire, clock nets included, and
        routed the whole block again, so a functional ECO would rewire the
@@ -205,15 +208,19 @@ covered by the run named in the last column.
        and leaves 45 of the 250 instances for repair buffers, where about 60
        are expected.
      - Moderate
-     - None yet. 32 of the cells serve the rule that an unlocked start keeps
-       the reference, most of them the 16-to-1 multiplexer that reads the
-       start subcarrier's lock bit. Without the rule the change comes to 173
-       cells, and software would discard results that start at an unlocked
-       subcarrier in ``pab_eco2`` too, as it does in the base and
-       ``pab_eco1``. The rule stays until that is decided.
+     - No change: the rule stays, and the repair needed 12 buffers, not the
+       60 expected. 32 of the cells serve the rule that an unlocked start
+       keeps the reference, most of them the 16-to-1 multiplexer that reads
+       the start subcarrier's lock bit. Without the rule the change comes to
+       173 cells, and software would discard results that start at an
+       unlocked subcarrier in ``pab_eco2`` too, as it does in the base and
+       ``pab_eco1``.
      - Run 019 (cells added, and the change without the rule), and run 022
        (205 cells again on ECO 1's netlist change, two of them sized up and
-       no sizing buffer). Repair and routing are not yet run.
+       no sizing buffer). Run 028 routed it with the rule kept: 217 cells
+       added and none moved, the netlist change's 205, two slew buffers and
+       ten hold buffers, 33 under the limit (SIGNOFF PASS for
+       ``pab_eco2``, ``eco_instances`` 217 of at most 250).
 
 Review of the ECO revisions
 ---------------------------
@@ -305,7 +312,9 @@ revision has a routed layout yet.
      - The netlist change on run 014's routed database moves the hold
        input of all 128 registers by one connection each, with no new cell,
        and its changed cones were proved equal to the patched synthesis
-       (runs 015 and 017). The revision's sign-off is not yet run.
+       (runs 015 and 017). The revision's sign-off passed on the routed
+       layout (run 027, SIGNOFF PASS for ``pab_eco1``, with its ``equiv``
+       and ``rtl`` checks).
    * - ER-7
      - The serial compare was not fully specified. The rotating registers
        wrap at ``s`` = 32 to 37 and the delay line's contents before bit 0
