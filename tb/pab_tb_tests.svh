@@ -521,7 +521,7 @@
       both_resets_once(i);
   endtask
 
-  // core_reset_apb: the core reset in each pclk cycle of a transfer
+  // core_reset_apb: the core reset in each pclk cycle of a transfer, then at fine steps through one
 
   localparam int TRANSFER_CTRL_WRITE  = 0;
   localparam int TRANSFER_ID_READ     = 1;
@@ -570,8 +570,139 @@
       check(after == previous || after == value,
             $sformatf("%s: pilot word %h is neither the old %h nor the written %h", what, after, previous, value));
       check(r.err || after == value, $sformatf("%s: a write that completed without pslverr was lost", what));
+      check(!r.err || after == previous, $sformatf("%s: a write that ended with pslverr changed the word", what));
       pilot_write_model(110, after);
     end
+  endtask
+
+  // The core reset at fine steps through a transfer, so that it takes effect in each core_clk cycle between the
+  // core performing the access and the bridge seeing the acknowledge, at many phases of core_clk against pclk.
+  // The step is not a divisor of either clock period.
+  localparam real PHASE_STEP_NS = 0.3;
+
+  realtime irq_rise_time = 0.0;
+
+  always @(posedge irq)
+    irq_rise_time = $realtime;
+
+  // A pilot write's effect outlives the reset, so the word read back shows whether the core performed it
+  task automatic reset_phase_pilot(real offset, inout int refused, inout int completed);
+    apb_result_t r;
+    logic [63:0] previous;
+    logic [63:0] value;
+    logic [63:0] after;
+    int          waited;
+    string       what;
+    what = $sformatf("core reset %0.2f ns into a pilot high-half write", offset);
+    previous = pilot_model[110];
+    value = {$urandom, $urandom};
+    reg_write(pilot_addr(110, 0), value[31:0], 4'hF, 1'b0, what);
+    fork
+      apb_access(1'b1, pilot_addr(110, 1), value[63:32], 4'hF, r);
+      begin
+        @(posedge psel);
+        #(offset);
+        core_reset_pulse(20.0);
+      end
+    join
+    check(!r.aborted, $sformatf("%s: the access did not end", what));
+
+    first_access_after_core_reset(what);
+    read_pilot_word(110, after, waited, what);
+    check(!r.err || after == previous,
+          $sformatf("%s: the write ended with pslverr, but pilot word 110 changed from %h to %h", what, previous, after));
+    check(r.err || after == value,
+          $sformatf("%s: the write completed normally, but pilot word 110 holds %h, written %h", what, after, value));
+    pilot_write_model(110, after);
+    if (core_fall_edge < r.end_edge) begin
+      if (r.err)
+        refused++;
+      else
+        completed++;
+    end
+  endtask
+
+  // The reset clears CTRL, so irq shows whether the core performed the write: with STATUS.result set, irq rises
+  // one cycle after the write sets irq_enable, and falls with the reset.
+  task automatic reset_phase_ctrl(real offset, int content, inout int performed);
+    apb_result_t r;
+    realtime     setup_time;
+    bit          seen;
+    int          id;
+    string       what;
+    what = $sformatf("core reset %0.2f ns into a CTRL write that sets irq_enable", offset);
+    id = send_block(content, 0);
+    wait_results_done(what);
+    check(status_result_model && !irq, $sformatf("bench: %s: STATUS.result clear or irq high before the write", what));
+    fork
+      apb_access(1'b1, ADDR_CTRL, 32'h2, 4'hF, r);
+      begin
+        @(posedge psel);
+        setup_time = $realtime;
+        #(offset);
+        core_reset_pulse(20.0);
+      end
+    join
+    check(!r.aborted, $sformatf("%s: the access did not end", what));
+    seen = irq_rise_time > setup_time;
+    check(!seen || !r.err, $sformatf("%s: the write ended with pslverr, but irq rose %0.2f ns after its setup edge",
+                                      what, irq_rise_time - setup_time));
+    if (seen && core_fall_edge < r.end_edge)
+      performed++;
+
+    first_access_after_core_reset(what);
+    expect_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, {what, ": CTRL after the reset"});
+    ctrl_model = 8'h00;
+    ctrl_known = 1'b1;
+  endtask
+
+  // Pilot writes over a whole transfer. CTRL writes, which need a result beat each, from 6 ns before to 4 ns after
+  // the time at which irq rises in an undisturbed write, since the reset takes effect about 4.5 ns after it falls.
+  task automatic reset_phase_sweep();
+    apb_result_t r;
+    realtime     setup_time;
+    real         write_ns;
+    real         irq_ns;
+    int          refused;
+    int          completed;
+    int          performed;
+    int          id;
+    int          content;
+    string       what;
+    what = "core reset phase sweep";
+
+    reg_write(pilot_addr(110, 0), $urandom, 4'hF, 1'b0, what);
+    apb_access(1'b1, pilot_addr(110, 1), $urandom, 4'hF, r);
+    write_ns = 10.0 * real'(r.waited + 2);
+    refused = 0;
+    completed = 0;
+    for (real offset = 0.0; offset <= write_ns; offset += PHASE_STEP_NS)
+      reset_phase_pilot(offset, refused, completed);
+    $display("%s: %0d pilot writes met by the reset ended with pslverr, %0d completed", what, refused, completed);
+    check(refused > 0 && completed > 0, $sformatf("%s: the pilot writes met by the reset did not end both ways", what));
+
+    content_check = 1'b0;
+    id = send_block(0, 0);
+    wait_results_done(what);
+    fork
+      apb_access(1'b1, ADDR_CTRL, 32'h2, 4'hF, r);
+      begin
+        @(posedge psel);
+        setup_time = $realtime;
+      end
+    join
+    wait_core(4);
+    irq_ns = irq_rise_time - setup_time;
+    check(irq && irq_ns > 0.0 && irq_ns < 10.0 * real'(r.waited + 2),
+          $sformatf("%s: irq did not rise within a CTRL write that set irq_enable", what));
+    reg_write(ADDR_CTRL, 32'h0, 4'hF, 1'b0, what);
+    performed = 0;
+    content = 1;
+    for (real offset = irq_ns - 6.0; offset <= irq_ns + 4.0; offset += PHASE_STEP_NS)
+      reset_phase_ctrl(offset, (content++) % 16, performed);
+    $display("%s: %0d CTRL writes that irq showed performed were met by the reset", what, performed);
+    check(performed > 0, $sformatf("%s: no CTRL write that irq showed performed was met by the reset", what));
+    content_check = 1'b1;
   endtask
 
   task automatic test_core_reset_apb();
@@ -593,6 +724,7 @@
     for (int c = 0; c <= write_length + 4; c++)
       core_reset_in_transfer(TRANSFER_PILOT_WRITE, c);
     reset_with_apb_traffic();
+    reset_phase_sweep();
   endtask
 
   // pilot_load: half-word writes, loading the unused set in traffic, the set switch
