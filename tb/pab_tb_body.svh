@@ -25,6 +25,7 @@
   localparam int EDIT_NONE  = 0;
   localparam int EDIT_LOSE  = 1;
   localparam int EDIT_NINTH = 2;
+  localparam int EDIT_CUT   = 3;
 
   // Reset placement
   localparam int PHASE_RANDOM      = 0;

@@ -19,8 +19,7 @@
   int     send_beats_left[int];
   longint send_done_edge[int];
 
-  // Capture model, restarted by every core reset as if a tag 31 beat had just been transferred
-  int     cap_prev_tag = 31;
+  // Capture model, restarted by every core reset outside a block
   bit     cap_in_block = 1'b0;
   int     cap_stream = 0;
   int     cap_count = 0;
@@ -51,7 +50,7 @@
     return $urandom_range(3, 1);
   endfunction
 
-  // Queue one block; an edit drops one beat or repeats it, which breaks the stream order
+  // Queue one block; an edit drops one beat, repeats it or drops every beat from it on, which breaks the stream order
   function automatic int send_block(int content, int gap_mode, int edit = EDIT_NONE, int edit_index = 0,
                                     int first_gap = 0);
     int id;
@@ -60,7 +59,7 @@
     id = send_count++;
     count = 0;
     for (int i = 0; i < 256; i++) begin
-      if (edit == EDIT_LOSE && i == edit_index)
+      if (edit == EDIT_LOSE && i == edit_index || edit == EDIT_CUT && i >= edit_index)
         continue;
       b = make_beat(content, i, id, (count == 0) ? first_gap : random_gap(gap_mode));
       link_queue.push_back(b);
@@ -164,7 +163,6 @@
         end
         if (b.content != cap_content || b.send_id != cap_send_id || b.index != cap_stream * 8 + cap_count - 1)
           cap_mixed = 1'b1;
-        cap_prev_tag = tag;
         if (cap_stream == 31 && cap_count == 8) begin
           cap_in_block = 1'b0;
           block_complete();
@@ -176,7 +174,7 @@
     end
 
     // Outside a block, including the beat that broke one
-    if (tag == 0 && cap_prev_tag == 31) begin
+    if (tag == 0) begin
       cap_in_block = 1'b1;
       cap_stream = 0;
       cap_count = 1;
@@ -186,11 +184,9 @@
     end else begin
       note_loss(1'b0);
     end
-    cap_prev_tag = tag;
   endfunction
 
   function automatic void capture_restart();
-    cap_prev_tag = 31;
     cap_in_block = 1'b0;
     cap_stream = 0;
     cap_count = 0;

@@ -297,6 +297,44 @@
     expect_status(1'b0, 1'b0, 1'b1, what);
   endtask
 
+  // A block that loses its tail costs itself alone, as the next block's first beat ends it and starts that block
+  task automatic cut_block(int cut, int first, int second, int third);
+    logic [31:0] loss_start;
+    logic [31:0] loss_end;
+    int          id_a;
+    int          id_b;
+    int          id_c;
+    string       what;
+    what = $sformatf("block cut after %0d beats", cut);
+    reg_read(ADDR_LOSS, loss_start, what);
+    id_a = send_block(first, 0, EDIT_CUT, cut);
+    id_b = send_block(second, 0);
+    id_c = send_block(third, 0);
+    wait_results_done(what);
+    check(!send_result_edge.exists(id_a), $sformatf("%s: the cut block sent a result", what));
+    check(send_result_edge.exists(id_b), $sformatf("%s: the first whole block after it sent no result", what));
+    check(send_result_edge.exists(id_c), $sformatf("%s: the second whole block after it sent no result", what));
+    reg_read(ADDR_LOSS, loss_end, what);
+    check(loss_end[15:0] == loss_start[15:0] + 16'd1 && loss_end[31:16] == loss_start[31:16],
+          $sformatf("%s: LOSS went from %0d blocks and %0d beats to %0d and %0d, expected one block more and no beat",
+                    what, loss_start[15:0], loss_start[31:16], loss_end[15:0], loss_end[31:16]));
+    expect_loss_counts(what);
+  endtask
+
+  // Cuts inside streams 1 to 30: the interface's example, both ends and four drawn with a fixed seed
+  task automatic cut_blocks();
+    logic [31:0] draw;
+    int          cuts[$];
+    cuts = '{45, 9, 247};
+    draw = 32'd2024;
+    repeat (4) begin
+      draw = draw * 32'd1664525 + 32'd1013904223;
+      cuts.push_back(9 + int'(draw[31:16] % 16'd239));
+    end
+    foreach (cuts[i])
+      cut_block(cuts[i], i % 16, (i + 1) % 16, (i + 2) % 16);
+  endtask
+
   task automatic test_core_reset();
     min_checks = 250;
     start_up();
@@ -313,6 +351,8 @@
     reset_with_apb_traffic();
     broken_block(4, 5, EDIT_LOSE, 9 * 8 + 3, "lost beat");
     broken_block(6, 7, EDIT_NINTH, 17 * 8 + 7, "ninth beat");
+    broken_block(8, 9, EDIT_NINTH, 5, "ninth tag 0 beat");
+    cut_blocks();
     reg_write(ADDR_STATUS, 32'h2, 4'hF, 1'b0, "STATUS.loss clear");
     expect_status(1'b0, 1'b0, 1'b1, "STATUS.loss cleared");
     expect_loss_counts("LOSS after STATUS.loss was cleared");
@@ -1075,7 +1115,7 @@
     check(irq, "irq is low with STATUS.result and CTRL.irq_enable set");
     expect_read(ADDR_CTRL, 32'h23, 32'hFFFF_FFFF, "CTRL ratio kept");
 
-    // Both loss counts saturate: a tag 0 beat after a tag 31 beat starts a block, the next tag 31 breaks it
+    // Both loss counts saturate: a tag 0 beat starts a block, the next tag 31 breaks it and is dropped
     for (int i = 0; i < 65600; i++) begin
       id = send_stray(31);
       id = send_stray(0);
