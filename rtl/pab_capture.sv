@@ -44,7 +44,6 @@ module pab_capture (
 
   logic         in_block;
   logic [7:0]   position;
-  logic         after_last_stream;
   logic         have_bank;
   logic         fill_bank;
 
@@ -83,10 +82,12 @@ module pab_capture (
 
   // Order check
   // position counts {stream, beat} of the next beat in order, so its stream
-  // field is the tag that the next beat must carry.
+  // field is the tag that the next beat must carry. Any tag 0 beat out of
+  // order starts a block, the one that breaks a block too, so a block that
+  // loses its tail never costs the next one.
   assign handle = beat_valid && have_bank;
   assign in_order = in_block && (beat_stream == position[7:3]);
-  assign starts_block = after_last_stream && (beat_stream == 5'd0);
+  assign starts_block = !in_order && (beat_stream == 5'd0);
   assign accept = handle && (in_order || starts_block);
   assign complete = handle && in_order && (position == 8'hFF);
 
@@ -94,9 +95,7 @@ module pab_capture (
     if (rst) begin
       in_block <= 1'b0;
       position <= 8'd0;
-      after_last_stream <= 1'b1;
     end else if (handle) begin
-      after_last_stream <= (beat_stream == 5'd31);
       if (in_order) begin
         in_block <= !complete;
         position <= position + 8'd1;

@@ -74,11 +74,9 @@
   function automatic void check_reset_state();
     reset_state_checks++;
 
-    // Capture, as if a tag 31 beat had just been transferred, with one bank to fill
+    // Capture, outside a block with one bank to fill
     check_monitor(!dut.u_capture.beat_valid, "capture beat after the reset: still held");
-    check_monitor(!dut.u_capture.in_block && dut.u_capture.after_last_stream,
-                  $sformatf("capture order state after the reset: in_block %b, after_last_stream %b",
-                            dut.u_capture.in_block, dut.u_capture.after_last_stream));
+    check_monitor(!dut.u_capture.in_block, "capture order state after the reset: in a block");
     check_monitor(dut.u_capture.have_bank, "capture bank after the reset: none to fill");
 
     // Banks and scheduler
