@@ -1,7 +1,7 @@
 // APB4 completer on pclk. Each access is handed to the core registers by a
 // four-phase request and acknowledge, with the address, data and control held
 // in pclk registers while the request is high. The bridge ends an access with
-// pslverr when it sees the core in reset before the acknowledge. pready is
+// pslverr when it sees the core in reset and no acknowledge. pready is
 // held low during our own reset, so an access that starts just after presetn
 // rises waits for the reset to end instead of completing unperformed.
 module pab_apb_bridge (
@@ -94,6 +94,10 @@ module pab_apb_bridge (
       pready <= 1'b0;
       pslverr <= 1'b0;
       launched <= 1'b0;
+    end else if (answer) begin
+      pready <= 1'b1;
+      pslverr <= apb_err;
+      launched <= 1'b0;
     end else if (refuse) begin
       pready <= 1'b1;
       pslverr <= 1'b1;
@@ -102,10 +106,6 @@ module pab_apb_bridge (
       pready <= 1'b0;
       pslverr <= 1'b0;
       launched <= launch;
-    end else if (answer) begin
-      pready <= 1'b1;
-      pslverr <= apb_err;
-      launched <= 1'b0;
     end else if (!pready && !psel) begin
       pready <= 1'b1;
       launched <= 1'b0;
@@ -128,10 +128,12 @@ module pab_apb_bridge (
 
   // Read data are 0 after an error
   always_ff @(posedge pclk) begin
-    if (rst || refuse) begin
+    if (rst) begin
       prdata <= '0;
     end else if (answer) begin
       prdata <= apb_rdata;
+    end else if (refuse) begin
+      prdata <= '0;
     end
   end
 

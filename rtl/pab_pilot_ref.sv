@@ -72,14 +72,16 @@ module pab_pilot_ref #(
     read_word <= macro_rdata;
   end
 
-  // APB completion
+  // APB completion, for a write with the macro write enable, for a read
+  // with its data. A write that is done has then been performed whatever
+  // reset follows.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_pending <= 2'd0;
       pilot_done <= 1'b0;
     end else begin
-      slot_pending <= {slot_pending[0], slot};
-      pilot_done <= slot_pending[1];
+      slot_pending <= {slot_pending[0], slot && !pilot_write};
+      pilot_done <= pilot_write ? !read_valid && slot : slot_pending[1];
     end
   end
 

@@ -86,6 +86,8 @@ module pab_regs (
   logic       dropped;
   logic       stale;
   logic       finish;
+  logic       owed;
+  logic       reset_delayed;
 
   // Core copies of the request
   logic [12:0] access_addr;
@@ -128,8 +130,11 @@ module pab_regs (
     .q   (apb_reset_seen)
   );
 
+  // The reset state reaches the bridge a cycle after the reset, behind the
+  // acknowledge of a pilot access that completes at the reset's first edge.
   always_ff @(posedge clk) begin
-    core_in_reset <= rst;
+    reset_delayed <= rst;
+    core_in_reset <= reset_delayed;
   end
 
   // Handshake
@@ -149,7 +154,7 @@ module pab_regs (
   end
 
   // The bridge refuses a request that it sent before it saw our reset at
-  // most about 45 ns after the reset began. We take no request until
+  // most about 46 ns after the reset began. We take no request until
   // SETTLE_CYCLES (43 ns) after the reset ends, so such a request is never
   // performed here.
   always_ff @(posedge clk) begin
@@ -225,7 +230,6 @@ module pab_regs (
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      apb_ack <= 1'b0;
       pilot_req <= 1'b0;
       log_req <= 1'b0;
     end else begin
@@ -239,7 +243,6 @@ module pab_regs (
           if (finish && stale) begin
             state <= IDLE;
           end else if (finish) begin
-            apb_ack <= 1'b1;
             state <= ACK;
           end else if (in_pilot) begin
             pilot_req <= 1'b1;
@@ -257,17 +260,28 @@ module pab_regs (
           if (finish && stale) begin
             state <= IDLE;
           end else if (finish) begin
-            apb_ack <= 1'b1;
             state <= ACK;
           end
         end
         default: begin
           if (!req_seen) begin
-            apb_ack <= 1'b0;
             state <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // The acknowledge is held, through a core reset too, until we see the
+  // request low. A pilot access that completes at the reset's first edge has
+  // been performed, so it is still acknowledged.
+  assign owed = state == PILOT && pilot_done && !stale;
+
+  always_ff @(posedge clk) begin
+    if (!req_seen) begin
+      apb_ack <= 1'b0;
+    end else if (rst ? owed : finish && !stale) begin
+      apb_ack <= 1'b1;
     end
   end
 
