@@ -19,8 +19,8 @@ Stages
 
 ``make eco1`` and ``make eco2`` run the stages below inside the revision's
 tree, and ``make signoff-eco1`` and ``make signoff-eco2`` add the sign-off.
-The base runs the ECO stage, without its clear step, and the slew step on
-its own routed database.
+The base runs the ECO stage, with the same clear step and route loop, and
+the slew step on its own routed database.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,7 @@ their wires, with their drivers unchanged. Only new and resized cells are
 legalized. Every net whose pins changed, or one of whose cells was resized
 or moved, loses its wire. A change to a clock net's pins stops the stage.
 
-In a revision a clear step follows the repair (``flow/eco_clear.py``,
+A clear step follows the repair (``flow/eco_clear.py``,
 ``flow/eco_clear.tcl``). A new or resized cell whose signal pin or
 obstruction lies within 18 nm of a held clock shape on M1 or M2 moves to the
 nearest clear site within four rows and 8 um, because the router cannot take
@@ -150,13 +150,12 @@ The route loop comes next:
    of every cell within 2 um of it are released. Clock nets are never
    released.
 
-The base starts each attempt again from its unrouted database, up to eight
-attempts. A revision keeps each attempt's result, so the next attempt routes
-only the released nets. In a revision ``flow/eco_markers.py`` also sets
+There are at most eight attempts. Each keeps the previous attempt's
+result, so it routes only the released nets. ``flow/eco_markers.py`` sets
 aside a new marker that the router made again unchanged after its nets were
 released, into ``reports/10_eco_check_accepted.rpt``, for the sign-off's DRC
 to judge. A short is never set aside. The loop ends when no new marker is
-left.
+left. The base and the revisions run the same loop.
 
 After the loop ``scripts/compare_clock_wires.py`` compares the shapes of
 every clock net with the start's, and fails where one differs. The leaves

@@ -50,8 +50,8 @@ CLOCK_WIRES_FROM ?= $(BUILD)/$(ECO_START)
 # site, and held signal wires across a new or moved cell are removed (flow/eco_clear.py). Run 035's repair put the
 # outputs of two slew buffers under clock leaf wires on M2, and the route kept both shorts through three attempts. A
 # revision sets its own start and the clock leaves it routes again (flow/revisions.mk).
-ECO_CLEAR_INPUTS ?= flow/eco_clear.py flow/eco_clear.tcl
-ECO_CLEAR ?= rm -f $(BUILD)/reports/10_eco_drc_*; \
+ECO_CLEAR_INPUTS ?= flow/eco_clear.py flow/eco_clear.tcl flow/eco_markers.py
+ECO_CLEAR ?= rm -f $(BUILD)/reports/10_eco_drc_* $(BUILD)/reports/10_eco_check_accepted.rpt; \
 	openroad -python flow/eco_clear.py --start $(BUILD)/$(ECO_START) --database $(BUILD)/10_2_eco_unrouted.odb \
 		--clock-reroute /dev/null --moves $(BUILD)/reports/10_eco_clear_moves.txt \
 		--release $(BUILD)/reports/10_eco_clear_release.txt --report $(BUILD)/reports/10_eco_clear.txt \
@@ -59,6 +59,22 @@ ECO_CLEAR ?= rm -f $(BUILD)/reports/10_eco_drc_*; \
 	ECO_CLEAR_MOVES=$(BUILD)/reports/10_eco_clear_moves.txt ECO_CLEAR_RELEASE=$(BUILD)/reports/10_eco_clear_release.txt \
 		$(BACKEND) flow/eco_clear.tcl >> $(LOGS)/10_eco_clear.log 2>&1 || { tail -n 5 $(LOGS)/10_eco_clear.log; exit 1; }; \
 	head -n 3 $(BUILD)/reports/10_eco_clear.txt
+
+# A route attempt that leaves violations, or whose layout the check finds new markers in, is kept: the release then
+# removes the wires around each violation from the routed layout, and the next attempt routes only those nets. Run
+# 024 rerouted all of ECO 1's nets in every attempt, about 25 minutes each, and each attempt left new violations
+# elsewhere. Run 035's base, which still started every attempt from its unrouted database, found 18, 11 and 17 new
+# markers after attempts 2 to 4, some on the same net twice.
+ECO_KEEP_ROUTED = cp $(1)/10_eco.odb $(1)/10_2_eco_unrouted.odb;
+
+# A new marker of the check that the router made again unchanged, after its nets were released and routed once
+# more, is set aside for the sign-off's DRC (flow/eco_markers.py, run 025), and the loop ends when none is left.
+ECO_SET_ASIDE = if grep -q 'check of the routed layout found' $(2); then \
+		python3 flow/eco_markers.py --reports $(1)/reports --attempt $$attempt >> $(1)/reports/10_eco_violations.txt \
+			|| exit 1; \
+		tail -n 1 $(1)/reports/10_eco_violations.txt; \
+		[ -s $(1)/reports/10_eco_drc_$$attempt.rpt ] || { echo "route attempt $$attempt: every new marker set aside"; break; }; \
+	fi;
 
 # Each mode is timed before and after in a session of its own, and every one runs before the verdict.
 ECO_REPORTS := $(BUILD)/reports/10_eco_{before,after}_{func,shift}.txt

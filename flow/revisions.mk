@@ -96,21 +96,6 @@ ECO_CLEAR = rm -f $(BUILD)/reports/10_eco_drc_* $(BUILD)/reports/10_eco_check_ac
 		$(BACKEND) flow/eco_clear.tcl >> $(LOGS)/10_eco_clear.log 2>&1 || { tail -n 5 $(LOGS)/10_eco_clear.log; exit 1; }; \
 	head -n 3 $(BUILD)/reports/10_eco_clear.txt; tail -n +4 $(BUILD)/reports/10_eco_clear.txt | grep -m 1 '^held signal nets'
 
-# A route attempt that leaves violations, or whose layout the check finds new markers in, is kept: the release then
-# removes the wires around each violation from the routed layout, and the next attempt routes only those nets. The
-# base starts each attempt again from its unrouted database. Run 024 rerouted all of ECO 1's nets in every attempt,
-# about 25 minutes each, and each attempt left new violations elsewhere.
-ECO_KEEP_ROUTED = cp $(1)/10_eco.odb $(1)/10_2_eco_unrouted.odb;
-
-# A new marker of the check that the router made again unchanged, after its nets were released and routed once
-# more, is set aside for the sign-off's DRC (flow/eco_markers.py, run 025), and the loop ends when none is left.
-ECO_SET_ASIDE = if grep -q 'check of the routed layout found' $(2); then \
-		python3 flow/eco_markers.py --reports $(1)/reports --attempt $$attempt >> $(1)/reports/10_eco_violations.txt \
-			|| exit 1; \
-		tail -n 1 $(1)/reports/10_eco_violations.txt; \
-		[ -s $(1)/reports/10_eco_drc_$$attempt.rpt ] || { echo "route attempt $$attempt: every new marker set aside"; break; }; \
-	fi;
-
 # In a revision, setup after the route is judged by the setup stage, after the drive stage has sized the drivers
 # over the slew limit. Run 025's route left ECO 1 at -51.6 ps, on paths through a base INVx1 that the netlist change
 # had given far loads and that the repair had timed without wire, and the drive stage left it at -3.8 ps. The after
