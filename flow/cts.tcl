@@ -31,9 +31,10 @@ foreach inst [$block getInsts] {
 # far input read 80.3 ps at typical once routed against 16.6 ps at its output (run 033). A fanout limit of 8 while the
 # builder runs caps the leaf clusters at 8 registers within 30 um and ends the H-tree at branches of 8 sinks or fewer,
 # two levels further down, so that the builder balances the levels it adds. The limit is lifted before any repair.
-# The tree's nets above the leaf nets get the builder's rule of twice the minimum spacing. The kit's width tables
-# allow no wider clock wire (run 010). Coupling made up 59% of the worst branch net's wire capacitance in run 021,
-# and 22 to 67% on the other branch nets.
+# The builder's rule of twice the minimum spacing reached only the H-tree's upper levels in run 034 (118 nets), not
+# the branch nets that drive leaf buffers, where its worst tree pin (45.5 ps) lies. The kit's width tables allow no
+# wider clock wire (run 010). Coupling made up 59% of the worst branch net's wire capacitance in run 021, and 22 to
+# 67% on the other branch nets.
 set_max_fanout 8 [current_design]
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
