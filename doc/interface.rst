@@ -173,6 +173,10 @@ sends at most one block per 2,048 cycles never sees ``pilot_ready`` low
 outside a reset. When offered blocks back to back, the block produces one
 result every 1,024 cycles.
 
+The capture checks a beat one cycle after its transfer, or, for a beat that
+arrives while the capture waits for a free bank, once a bank frees. ``LOSS``,
+``STATUS.loss`` and the loss flag count a loss from that check.
+
 ``pilot_ready`` is the output of a register and is low while the core is in
 reset, see "Resets".
 
@@ -324,7 +328,9 @@ crosses to the core and back and takes about six ``pclk`` cycles with
        capture loses a beat or a block; ``[2]`` flat, set with a result beat
        that has ``flat_x`` or ``flat_y``; ``[3]`` set_in_use (RO), the pilot
        set of the block the engine is working on, or of the last one when
-       idle; ``[4]`` busy (RO), the engine holds a block. Writing 1 clears
+       idle; ``[4]`` busy (RO), a completed block waits for the engine or is
+       being read by it. It falls when the engine releases the bank of the
+       last such block, before that block's result beat. Writing 1 clears
        bits 0 to 2.
    * - ``0x00C``
      - ``LOCK``
@@ -335,7 +341,7 @@ crosses to the core and back and takes about six ``pclk`` cycles with
      - ``BLOCKS``
      - RO
      - 0
-     - ``[15:0]`` result beats sent since the core reset
+     - ``[15:0]`` result beats sent since the core reset, modulo 2^16
    * - ``0x014``
      - ``LOSS``
      - RO
@@ -373,13 +379,14 @@ register. A low-half write only loads the holding register. A high-half write
 writes the whole word, with ``pwdata`` as the high half and the holding
 register as the low half. So a word is written by its low half and then its
 high half. A high-half write alone writes whatever the holding register holds
-(0 after an APB reset) as the low half.
+(0 after a reset) as the low half.
 
 A low-half read reads the whole word, returns its low half and keeps its high
 half. A high-half read returns the kept half without reading the memory. So a
-low-half read followed by a high-half read returns one consistent word. A
-high-half read alone returns the half kept by the last low-half read (0 after
-an APB reset).
+low-half read followed by a high-half read returns one consistent word. One
+kept half serves the pilot memory and both peak logs, so a high-half read
+returns the half kept by the last low-half read in any of the three windows
+(0 after a reset).
 
 The engine reads the pilot memory in every cycle while streams follow each
 other. A pending APB access holds the next stream pair (the next stream at one
@@ -430,7 +437,8 @@ takes precedence over APB. From ``pab_eco1`` on, every record is written
 whether its peak is accepted or not. A log read that meets a write to the
 same entry in one cycle waits one cycle and returns the new record. The
 low-half and high-half reads behave as for the pilot memory, so a record
-never tears between two blocks.
+whose halves are read with no other low-half read between them never tears
+between two blocks.
 
 Resets
 ------
@@ -465,7 +473,8 @@ been sent by edge 5. A block that began with such a beat is lost.
        rises one cycle after it leaves reset. The capture, both banks, the
        scheduler, the lanes, the fit and every register except ``LOCK`` are
        reset. ``LOCK`` has no reset and keeps following ``lock_status``. A
-       result in flight is lost. The pilot memory and peak logs keep their
+       result in flight is lost. The pilot write holding register and the
+       kept read half clear. The pilot memory and peak logs keep their
        contents.
        The pass-through keeps running. The APB side sees the core in reset and
        ends accesses with ``pslverr``.
@@ -473,16 +482,15 @@ been sent by edge 5. A block that began with such a beat is lost.
      - 20 ns (two ``pclk`` periods)
      - The APB bridge returns to idle with ``pslverr`` low and holds
        ``pready`` low until it leaves reset, so an access that starts before
-       then waits and completes normally afterwards. The pilot write holding
-       register and the kept read half clear. The core keeps working, and an
-       access that the core has already started completes in the core but is
-       not reported.
+       then waits for it. The pilot write holding register and the kept read
+       half clear. The core keeps working, and an access that the core has
+       already started completes in the core but is not reported.
    * - both
      - 20 ns each
      - Both effects. The resets may start and end in any order.
 
-The core reset must stay low for 20 ns so that the APB bridge samples it with
-at least two ``pclk`` edges whatever the phase of the clocks.
+The core reset must stay low for 20 ns so that the bridge sees every core
+reset, and the APB reset so that its own synchronizer samples it.
 
 The rules at the crossing are:
 
@@ -493,7 +501,10 @@ The rules at the crossing are:
   request low. So an access is never performed twice, and the bus never
   hangs.
 * After ``presetn`` rises, an access in the first cycle waits until the
-  bridge leaves reset and then completes normally.
+  bridge leaves reset and then completes normally. An access that waits for
+  the bridge's own reset starts, for these rules, when the bridge leaves
+  reset, so it ends with ``pslverr`` if the bridge then still sees the core in
+  reset.
 * After ``core_rst_n`` rises, the bridge sees the core out of reset about
   four ``pclk`` cycles later. An access that starts earlier ends with
   ``pslverr``, and the first one after that completes normally.

@@ -373,12 +373,11 @@ one cycle before that logic is reset and rises one cycle after it is
 released.
 
 The core's reset state crosses to the bridge through a ``pab_sync``. The
-minimum low time of ``core_rst_n`` is 20 ns, two ``pclk`` periods, so that
-the bridge sees every core reset. The minimum low time of ``presetn`` is also
-20 ns, so that its own synchronizer samples it. The APB reset state
-crosses to the core through another ``pab_sync``, where it clears the pilot
-write holding register and the kept read half. The bridge resets its request
-low, and the core drops its acknowledge when it sees the request low.
+interface (section Resets) gives the minimum low time of each reset and its
+reason. The APB reset state crosses to the core through another
+``pab_sync``, where it clears the pilot write holding register and the kept
+read half. The bridge resets its request low, and the core drops its
+acknowledge when it sees the request low.
 
 Clock gating uses the ICG cell behind ``pab_clock_gate``, with its test
 enable on ``scan_en``. Each lane has one gate, open while the lane has a
