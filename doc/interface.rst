@@ -363,8 +363,11 @@ An access completes with ``pslverr`` and has no effect when:
   offset that the table does not list,
 * it writes a peak log,
 * it writes the pilot memory with ``pstrb`` other than ``4'b1111``,
-* the core is in reset, or was reset while the access was pending (see
-  "Resets"). Read data are then 0.
+* the core is in reset, or is reset before it has performed the access (see
+  the crossing rules under "Resets"). Read data are then 0.
+
+An access that the core performed before its reset completes normally, and
+the reset then clears what it wrote to a register.
 
 Pilot memory
 ~~~~~~~~~~~~
@@ -476,8 +479,8 @@ been sent by edge 5. A block that began with such a beat is lost.
        result in flight is lost. The pilot write holding register and the
        kept read half clear. The pilot memory and peak logs keep their
        contents.
-       The pass-through keeps running. The APB side sees the core in reset and
-       ends accesses with ``pslverr``.
+       The pass-through keeps running. An APB access meets the reset as the
+       crossing rules below say.
    * - ``presetn``
      - 20 ns (two ``pclk`` periods)
      - The APB bridge returns to idle with ``pslverr`` low and holds
@@ -494,9 +497,11 @@ reset, and the APB reset so that its own synchronizer samples it.
 
 The rules at the crossing are:
 
-* The bridge ends a pending access, and any access that starts, with
-  ``pslverr`` while it sees the core in reset, and also ends a pending access
-  with ``pslverr`` when the core was reset while the access was pending.
+* An access that the core performed before its reset completes normally,
+  and the reset then clears what it wrote to a register. An access that the
+  core had not performed ends with ``pslverr`` and has no effect.
+* The bridge ends an access that starts while it sees the core in reset with
+  ``pslverr``.
 * After its own reset the core starts an access only after it has seen the
   request low. So an access is never performed twice, and the bus never
   hangs.
