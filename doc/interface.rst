@@ -149,21 +149,23 @@ A stream's 64 bins take eight beats: beat ``j`` of stream ``s`` carries bins
 eight beats together, 256 beats in all. The capture checks that order beat by
 beat:
 
-* A beat with tag 0 that follows a beat with tag 31 starts a block. After a
-  reset the capture behaves as if a tag 31 beat had just been transferred, so
-  a block that begins with the first beat after the reset is kept.
+* A beat with tag 0 outside a block starts a block. A reset leaves the
+  capture outside a block.
 * Inside a block the next beat must carry the current tag while the current
   stream has fewer than eight beats, and the next tag after that.
 * A beat that breaks this order ends the block. The partial block is
-  discarded and ``LOSS.blocks`` counts one. The breaking beat is then handled
-  as a beat outside a block: it starts the next block if it can, and is
-  otherwise dropped and counted in ``LOSS.beats``, like the beats after it up
-  to the next block start.
-* A beat that arrives outside a block is dropped and counted in
-  ``LOSS.beats``.
+  discarded and ``LOSS.blocks`` counts one. The breaking beat is then a beat
+  outside a block, so a tag 0 beat starts the next block.
+* Any other beat outside a block is dropped and counted in ``LOSS.beats``.
 
-So a lost, extra or misplaced beat costs the block it falls in and never
-shifts a later block.
+A block that an extra or misplaced tag 0 beat starts counts in
+``LOSS.blocks`` like any other broken block when it breaks. An extra ninth
+tag 0 beat, for example, breaks its block and starts a new one, which the
+next beat (tag 1) breaks, so ``LOSS.blocks`` counts two.
+
+So a lost, extra or misplaced beat never shifts a later block. It costs the
+block it falls in, and also the next block when it carries tag 0 and comes
+directly before that block's first beat.
 
 The capture holds two banks. A block fills one bank while the engine works on
 the other. When a block completes and the other bank is still in use,
