@@ -149,21 +149,23 @@ A stream's 64 bins take eight beats: beat ``j`` of stream ``s`` carries bins
 eight beats together, 256 beats in all. The capture checks that order beat by
 beat:
 
-* A beat with tag 0 that follows a beat with tag 31 starts a block. After a
-  reset the capture behaves as if a tag 31 beat had just been transferred, so
-  a block that begins with the first beat after the reset is kept.
+* A beat with tag 0 outside a block starts a block. A reset leaves the
+  capture outside a block.
 * Inside a block the next beat must carry the current tag while the current
   stream has fewer than eight beats, and the next tag after that.
 * A beat that breaks this order ends the block. The partial block is
-  discarded and ``LOSS.blocks`` counts one. The breaking beat is then handled
-  as a beat outside a block: it starts the next block if it can, and is
-  otherwise dropped and counted in ``LOSS.beats``, like the beats after it up
-  to the next block start.
-* A beat that arrives outside a block is dropped and counted in
-  ``LOSS.beats``.
+  discarded and ``LOSS.blocks`` counts one. The breaking beat is then a beat
+  outside a block, so a tag 0 beat starts the next block.
+* Any other beat outside a block is dropped and counted in ``LOSS.beats``.
 
-So a lost, extra or misplaced beat costs the block it falls in and never
-shifts a later block.
+A block that an extra or misplaced tag 0 beat starts counts in
+``LOSS.blocks`` like any other broken block when it breaks. An extra ninth
+tag 0 beat, for example, breaks its block and starts a new one, which the
+next beat (tag 1) breaks, so ``LOSS.blocks`` counts two.
+
+So a lost, extra or misplaced beat never shifts a later block. It costs the
+block it falls in, and also the next block when it carries tag 0 and comes
+directly before that block's first beat.
 
 The capture holds two banks. A block fills one bank while the engine works on
 the other. When a block completes and the other bank is still in use,
@@ -172,6 +174,10 @@ engine releases a bank about 1,040 cycles after it took it, so a demux that
 sends at most one block per 2,048 cycles never sees ``pilot_ready`` low
 outside a reset. When offered blocks back to back, the block produces one
 result every 1,024 cycles.
+
+The capture checks a beat one cycle after its transfer, or, for a beat that
+arrives while the capture waits for a free bank, once a bank frees. ``LOSS``,
+``STATUS.loss`` and the loss flag count a loss from that check.
 
 ``pilot_ready`` is the output of a register and is low while the core is in
 reset, see "Resets".
@@ -324,7 +330,9 @@ crosses to the core and back and takes about six ``pclk`` cycles with
        capture loses a beat or a block; ``[2]`` flat, set with a result beat
        that has ``flat_x`` or ``flat_y``; ``[3]`` set_in_use (RO), the pilot
        set of the block the engine is working on, or of the last one when
-       idle; ``[4]`` busy (RO), the engine holds a block. Writing 1 clears
+       idle; ``[4]`` busy (RO), a completed block waits for the engine or is
+       being read by it. It falls when the engine releases the bank of the
+       last such block, before that block's result beat. Writing 1 clears
        bits 0 to 2.
    * - ``0x00C``
      - ``LOCK``
@@ -335,7 +343,7 @@ crosses to the core and back and takes about six ``pclk`` cycles with
      - ``BLOCKS``
      - RO
      - 0
-     - ``[15:0]`` result beats sent since the core reset
+     - ``[15:0]`` result beats sent since the core reset, modulo 2^16
    * - ``0x014``
      - ``LOSS``
      - RO
@@ -357,8 +365,11 @@ An access completes with ``pslverr`` and has no effect when:
   offset that the table does not list,
 * it writes a peak log,
 * it writes the pilot memory with ``pstrb`` other than ``4'b1111``,
-* the core is in reset, or was reset while the access was pending (see
-  "Resets"). Read data are then 0.
+* the core is in reset, or is reset before it has performed the access (see
+  the crossing rules under "Resets"). Read data are then 0.
+
+An access that the core performed before its reset completes normally, and
+the reset then clears what it wrote to a register.
 
 Pilot memory
 ~~~~~~~~~~~~
@@ -373,13 +384,14 @@ register. A low-half write only loads the holding register. A high-half write
 writes the whole word, with ``pwdata`` as the high half and the holding
 register as the low half. So a word is written by its low half and then its
 high half. A high-half write alone writes whatever the holding register holds
-(0 after an APB reset) as the low half.
+(0 after a reset) as the low half.
 
 A low-half read reads the whole word, returns its low half and keeps its high
 half. A high-half read returns the kept half without reading the memory. So a
-low-half read followed by a high-half read returns one consistent word. A
-high-half read alone returns the half kept by the last low-half read (0 after
-an APB reset).
+low-half read followed by a high-half read returns one consistent word. One
+kept half serves the pilot memory and both peak logs, so a high-half read
+returns the half kept by the last low-half read in any of the three windows
+(0 after a reset).
 
 The engine reads the pilot memory in every cycle while streams follow each
 other. A pending APB access holds the next stream pair (the next stream at one
@@ -430,7 +442,8 @@ takes precedence over APB. From ``pab_eco1`` on, every record is written
 whether its peak is accepted or not. A log read that meets a write to the
 same entry in one cycle waits one cycle and returns the new record. The
 low-half and high-half reads behave as for the pilot memory, so a record
-never tears between two blocks.
+whose halves are read with no other low-half read between them never tears
+between two blocks.
 
 Resets
 ------
@@ -465,35 +478,40 @@ been sent by edge 5. A block that began with such a beat is lost.
        rises one cycle after it leaves reset. The capture, both banks, the
        scheduler, the lanes, the fit and every register except ``LOCK`` are
        reset. ``LOCK`` has no reset and keeps following ``lock_status``. A
-       result in flight is lost. The pilot memory and peak logs keep their
+       result in flight is lost. The pilot write holding register and the
+       kept read half clear. The pilot memory and peak logs keep their
        contents.
-       The pass-through keeps running. The APB side sees the core in reset and
-       ends accesses with ``pslverr``.
+       The pass-through keeps running. An APB access meets the reset as the
+       crossing rules below say.
    * - ``presetn``
      - 20 ns (two ``pclk`` periods)
      - The APB bridge returns to idle with ``pslverr`` low and holds
        ``pready`` low until it leaves reset, so an access that starts before
-       then waits and completes normally afterwards. The pilot write holding
-       register and the kept read half clear. The core keeps working, and an
-       access that the core has already started completes in the core but is
-       not reported.
+       then waits for it. The pilot write holding register and the kept read
+       half clear. The core keeps working, and an access that the core has
+       already started completes in the core but is not reported.
    * - both
      - 20 ns each
      - Both effects. The resets may start and end in any order.
 
-The core reset must stay low for 20 ns so that the APB bridge samples it with
-at least two ``pclk`` edges whatever the phase of the clocks.
+The core reset must stay low for 20 ns so that the bridge sees every core
+reset, and the APB reset so that its own synchronizer samples it.
 
 The rules at the crossing are:
 
-* The bridge ends a pending access, and any access that starts, with
-  ``pslverr`` while it sees the core in reset, and also ends a pending access
-  with ``pslverr`` when the core was reset while the access was pending.
+* An access that the core performed before its reset completes normally,
+  and the reset then clears what it wrote to a register. An access that the
+  core had not performed ends with ``pslverr`` and has no effect.
+* The bridge ends an access that starts while it sees the core in reset with
+  ``pslverr``.
 * After its own reset the core starts an access only after it has seen the
   request low. So an access is never performed twice, and the bus never
   hangs.
 * After ``presetn`` rises, an access in the first cycle waits until the
-  bridge leaves reset and then completes normally.
+  bridge leaves reset and then completes normally. An access that waits for
+  the bridge's own reset starts, for these rules, when the bridge leaves
+  reset, so it ends with ``pslverr`` if the bridge then still sees the core in
+  reset.
 * After ``core_rst_n`` rises, the bridge sees the core out of reset about
   four ``pclk`` cycles later. An access that starts earlier ends with
   ``pslverr``, and the first one after that completes normally.

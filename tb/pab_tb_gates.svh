@@ -76,7 +76,7 @@
 
     // Capture, outside a block with one bank to fill
     check_monitor(!dut.u_capture.beat_valid, "capture beat after the reset: still held");
-    check_monitor(!dut.u_capture.in_block, "capture order state after the reset: inside a block");
+    check_monitor(!dut.u_capture.in_block, "capture order state after the reset: in a block");
     check_monitor(dut.u_capture.have_bank, "capture bank after the reset: none to fill");
 
     // Banks and scheduler
