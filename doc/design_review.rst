@@ -75,9 +75,12 @@ flow stages.
      - The request and acknowledge crossing replays a write or hangs when one
        side is reset during a transfer.
      - Serious
-     - The bridge sees the core's reset state and ends the access with
-       ``pslverr``; the core needs the request low after its reset before it
-       accepts one; read data in a register without reset.
+     - The bridge sees the core's reset state and ends an access that the
+       core has not acknowledged with ``pslverr``; the core holds its
+       acknowledge through its reset until it sees the request low, and
+       acknowledges a pilot write that reached the macro; the core needs the
+       request low after its reset before it accepts one; read data in a
+       register without reset.
      - ``core_reset_apb``, ``apb_reset``, ``both_resets`` (each reset in
        every cycle of a read and a write, an access in the first cycle after
        each reset)
