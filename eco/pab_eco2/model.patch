@@ -34,7 +34,7 @@ diff -ruN a/model/pab_model.py b/model/pab_model.py
  
      return BlockResult(
          intercept_x=intercept_x,
-@@ -380,12 +382,76 @@
+@@ -380,12 +382,75 @@
  class FitState:
      def __init__(self):
          self.last = RESET_RESULT
@@ -46,15 +46,14 @@ diff -ruN a/model/pab_model.py b/model/pab_model.py
 -        self.last = hold_rejected(fresh, self.last, *rejected_polarizations(stream_results, ratio))
 +    def block(self, stream_results, pilot_set, start, ratio, block=0, loss=False, first_is_reference=True):
 +        """Without first_is_reference each polarization keeps its last reported intercept as the reference. A
-+        polarization that has reported none since the core reset is then rejected, so its fields hold."""
-+        rejected = list(rejected_polarizations(stream_results, ratio))
++        polarization that has reported no intercept since the core reset takes its first record instead."""
++        rejected = rejected_polarizations(stream_results, ratio)
 +        reported_intercepts = (self.last.intercept_x, self.last.intercept_y)
 +        for polarization in (0, 1):
-+            if first_is_reference:
++            if first_is_reference or not self.reported[polarization]:
 +                self.references[polarization] = stream_results[2 * start + polarization].delay
 +            else:
 +                self.references[polarization] = reported_intercepts[polarization]
-+                rejected[polarization] = rejected[polarization] or not self.reported[polarization]
 +        fresh = fit_block(stream_results, pilot_set, start, block, loss, self.references)
 +        self.last = hold_rejected(fresh, self.last, *rejected)
 +        for polarization in (0, 1):
@@ -117,7 +116,7 @@ diff -ruN a/model/pab_model.py b/model/pab_model.py
 diff -ruN a/tests/test_model_eco2.py b/tests/test_model_eco2.py
 --- a/tests/test_model_eco2.py
 +++ b/tests/test_model_eco2.py
-@@ -0,0 +1,242 @@
+@@ -0,0 +1,267 @@
 +"""Tests of the reference model's scheduler priority and fit reference (revision pab_eco2)."""
 +
 +import sys
@@ -261,17 +260,17 @@ diff -ruN a/tests/test_model_eco2.py b/tests/test_model_eco2.py
 +    assert beat.intercept_x == pm.fit_polarization(delays, 9)[0]
 +
 +
-+def test_no_reference_after_reset_rejects():
++def test_no_reference_after_reset_takes_the_first_record():
 +    # Subcarrier 6 drops before block 0, which must keep a reference that does not exist yet
 +    state = pm.FitState()
 +    first = state.block(block_of(lost_lock_delays(), lost_lock_delays()), 0, DROPPED, 0, block=0,
 +                        first_is_reference=False)
-+    assert (first.reject_x, first.reject_y) == (True, True)
-+    assert (first.intercept_x, first.intercept_y, first.skew, first.slope_x, first.slope_y) == (0, 0, 0, 0, 0)
++    assert state.references == [lost_lock_delays()[DROPPED]] * 2
++    assert (first.reject_x, first.reject_y) == (False, False)
++    assert (first.intercept_x, first.slope_x) == pm.fit_polarization(lost_lock_delays(), DROPPED)
 +    assert (first.block, first.start) == (0, DROPPED)
 +
 +    second = state.block(block_of(locked_delays(), locked_delays()), 0, 1, 0, block=1)
-+    assert (second.reject_x, second.reject_y) == (False, False)
 +    assert second.intercept_x == q610(5.0)
 +
 +    third = state.block(block_of(lost_lock_delays(), lost_lock_delays()), 0, DROPPED, 0, block=2,
@@ -289,9 +288,10 @@ diff -ruN a/tests/test_model_eco2.py b/tests/test_model_eco2.py
 +
 +    second = state.block(block_of(lost_lock_delays(), lost_lock_delays()), 0, DROPPED, 0, block=1,
 +                         first_is_reference=False)
-+    assert (second.reject_x, second.reject_y) == (False, True)
++    assert state.references == [q610(5.0), lost_lock_delays()[DROPPED]]
++    assert (second.reject_x, second.reject_y) == (False, False)
 +    assert abs(pm.lags(second.intercept_x) - 5.0) < 0.01
-+    assert (second.intercept_y, second.skew) == (0, 0)
++    assert second.intercept_y == pm.fit_polarization(lost_lock_delays(), DROPPED)[0]
 +
 +
 +def test_rejected_record_never_becomes_the_reference():
@@ -327,14 +327,6 @@ diff -ruN a/tests/test_model_eco2.py b/tests/test_model_eco2.py
 +        assert abs(pm.lags(beat.intercept_x) - centre) < 0.3
 +
 +
-+def test_reject_without_reference_clears_with_the_next_block():
-+    state = pm.FitState()
-+    assert state.block(block_of(lost_lock_delays(), lost_lock_delays()), 0, DROPPED, 0,
-+                       first_is_reference=False).reject_x
-+    beat = state.block(block_of(locked_delays(), locked_delays()), 0, 1, 0, block=1)
-+    assert (beat.reject_x, beat.reject_y) == (False, False)
-+
-+
 +# Blocks in sequence
 +
 +def test_beat_reports_its_own_start():
@@ -360,3 +352,35 @@ diff -ruN a/tests/test_model_eco2.py b/tests/test_model_eco2.py
 +    beats = pm.run_blocks(blocks, samples, starts)
 +    assert [b.start for b in beats] == [0, 1, 2]
 +    assert abs(pm.lags(beats[2].intercept_x) - 5.0) < 0.1
++
++
++def clean_blocks(count):
++    # Every stream at one integer lag per polarization, 3 in X and -2 in Y
++    return [block_of([q610(3.0)] * pm.SUBCARRIERS, [q610(-2.0)] * pm.SUBCARRIERS) for _ in range(count)]
++
++
++def assert_clean_fits(beats):
++    for beat in beats:
++        assert (beat.reject_x, beat.reject_y) == (False, False)
++        assert (beat.intercept_x, beat.intercept_y, beat.skew) == (q610(3.0), q610(-2.0), q610(5.0))
++        assert (beat.slope_x, beat.slope_y) == (0, 0)
++
++
++def test_nothing_locked_after_a_reset_still_fits():
++    # lock_status stays 0, so every block starts at an unlocked subcarrier and keeps the reference
++    starts = [100 + 1024 * n for n in range(16)]
++    samples = [0x0000] * (starts[-1] + 10)
++    assert all(not pm.takes_first_reference(n, samples[s - 1], []) for n, s in enumerate(starts))
++    beats = pm.run_blocks(clean_blocks(16), samples, starts, ratio=0)
++    assert [b.start for b in beats] == [n % pm.SUBCARRIERS for n in range(16)]
++    assert_clean_fits(beats)
++
++
++def test_start_subcarrier_dropping_before_every_block_still_fits():
++    # Subcarrier 7 falls for 150 cycles every 300, so it drops before every block start
++    starts = [400 + 1024 * n for n in range(12)]
++    samples = [ALL_LOCKED & ~(1 << 7) if edge % 300 >= 150 else ALL_LOCKED for edge in range(starts[-1] + 10)]
++    assert all(dropped == [7] for dropped in pm.drops_by_block(samples, starts))
++    beats = pm.run_blocks(clean_blocks(12), samples, starts, ratio=0)
++    assert [b.start for b in beats] == [7] * 12
++    assert_clean_fits(beats)

@@ -55,23 +55,15 @@ diff -ruN a/rtl/pab_fit.sv b/rtl/pab_fit.sv
  
    // Result beat
    output logic         result_valid,
-@@ -103,6 +104,8 @@
+@@ -103,6 +104,7 @@
    // Peak qualification
    logic [1:0]         reject;
    logic [1:0]         result_reject;
 +  logic [1:0][15:0]   reference_source;
-+  logic [1:0]         unreferenced;
  
    (* keep *) logic fit_active;
    logic enable;
-@@ -160,12 +163,27 @@
-     .lane1_peak_bit     (lane1_peak[27]),
-     .lane1_next_bit     (lane1_next[29]),
-     .first_record       (in_valid & {in_tag[1][FIRST], in_tag[0][FIRST]}),
-+    .unreferenced       (unreferenced),
-     .result_load        (form_valid[2]),
-     .compare_busy       (compare_busy),
-     .reject             (reject),
+@@ -166,6 +168,18 @@
      .result_reject      (result_reject)
    );
  
@@ -82,17 +74,15 @@ diff -ruN a/rtl/pab_fit.sv b/rtl/pab_fit.sv
 +    .keep_reference (keep_reference),
 +    .result_load    (form_valid[2]),
 +    .reject         (reject),
-+    .first_record   (in_valid & {in_tag[1][FIRST], in_tag[0][FIRST]}),
 +    .first_delay    ({in_delay[1], in_delay[0]}),
 +    .reported       (result_fields[31:0]),
-+    .reference      (reference_source),
-+    .unreferenced   (unreferenced)
++    .reference      (reference_source)
 +  );
 +
    // Clock gate
    // The result waits for the compares of the block's last records. The fit's
    // own activity stays a net of its own, so that the compares join the enable
-@@ -198,7 +216,7 @@
+@@ -198,7 +212,7 @@
        record_k[p] <= in_tag[p][K_LSB +: 4];
        record_delay[p] <= in_delay[p];
        if (in_valid[p] && in_tag[p][FIRST]) begin
@@ -101,58 +91,23 @@ diff -ruN a/rtl/pab_fit.sv b/rtl/pab_fit.sv
        end
        if (in_valid[p]) begin
          flat_any[p] <= in_flat[p] || (flat_any[p] && !in_tag[p][FIRST]);
-diff -ruN a/rtl/pab_peak_qualify.sv b/rtl/pab_peak_qualify.sv
---- a/rtl/pab_peak_qualify.sv
-+++ b/rtl/pab_peak_qualify.sv
-@@ -2,9 +2,9 @@
- // lane 0 but holds it from 4 cycles before lane 0's, so both records are
- // compared in step, one bit per cycle from lane 0's record on, against the
- // ratio copied at the block's first record. A polarization is rejected for
--// the block when any of its records fails. The flags clear at the
--// polarization's first record and are kept in the result register with the
--// beat.
-+// the block when any of its records fails. The flags start at the
-+// polarization's first record, set there only when the block has no
-+// reference, and are kept in the result register with the beat.
- module pab_peak_qualify #(
-   parameter int LANES = 2
- ) (
-@@ -23,6 +23,7 @@
- 
-   // First record of each polarization, index 0 for X and 1 for Y
-   input  logic [1:0] first_record,
-+  input  logic [1:0] unreferenced,
-   input  logic       result_load,
- 
-   output logic       compare_busy,
-@@ -140,7 +141,7 @@
- 
-     always_ff @(posedge clk) begin
-       if (first_record[p]) begin
--        reject[p] <= 1'b0;
-+        reject[p] <= unreferenced[p];
-       end else if (failed[p]) begin
-         reject[p] <= 1'b1;
-       end
 diff -ruN a/rtl/pab_reference_keep.sv b/rtl/pab_reference_keep.sv
 --- a/rtl/pab_reference_keep.sv
 +++ b/rtl/pab_reference_keep.sv
-@@ -0,0 +1,31 @@
+@@ -0,0 +1,30 @@
 +// Kept reference of the fit. Each polarization's reference-valid flag is set
 +// once the result register holds an intercept of it. A block that keeps the
-+// reference takes the last reported intercept, and its first record of a
-+// polarization without a valid one is unreferenced.
++// reference takes the last reported intercept of each polarization whose flag
++// is set, and its first record otherwise, as the base does.
 +module pab_reference_keep (
 +  input  logic             clk,
 +  input  logic             rst,
 +  input  logic             keep_reference,
 +  input  logic             result_load,
 +  input  logic [1:0]       reject,
-+  input  logic [1:0]       first_record,
 +  input  logic [1:0][15:0] first_delay,
 +  input  logic [1:0][15:0] reported,
-+  output logic [1:0][15:0] reference,
-+  output logic [1:0]       unreferenced
++  output logic [1:0][15:0] reference
 +);
 +
 +  logic [1:0] valid;
@@ -165,8 +120,9 @@ diff -ruN a/rtl/pab_reference_keep.sv b/rtl/pab_reference_keep.sv
 +    end
 +  end
 +
-+  assign unreferenced = first_record & {2{keep_reference}} & ~valid;
-+  assign reference = keep_reference ? reported : first_delay;
++  for (genvar p = 0; p < 2; p++) begin : g_reference
++    assign reference[p] = (keep_reference && valid[p]) ? reported[p] : first_delay[p];
++  end
 +
 +endmodule
 diff -ruN a/rtl/pab_scheduler.sv b/rtl/pab_scheduler.sv
