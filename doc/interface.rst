@@ -251,17 +251,20 @@ block uses and what the repeated fields hold after a reset, and its section
 Software takes a polarization's intercept and slope as a new measurement
 only when its reject flag is clear, and the skew only when both flags are
 clear, because a set flag means that the fields repeat the previous beat. In
-``pab_eco2`` a polarization is also rejected when its block has to keep the
-fit's reference and the polarization has reported no intercept since the core
-reset. So a block that starts at a dropped or unlocked subcarrier soon after
-a reset can carry both flags although every stream qualified, and software
-waits for a beat with the flag clear.
+``pab_eco2`` a block that starts at a dropped or unlocked subcarrier fits
+against each polarization's last reported intercept. A polarization that has
+reported no intercept since the core reset takes the block's first record
+instead, so a block whose streams all qualify always carries a fit. For
+example, when no subcarrier is locked after a reset, or the start subcarrier
+drops before every block, beat 0 is fitted against its first records and
+every later beat against the intercepts of the beat before it.
 
 The base revision and ``pab_eco1`` always take the block's first record as
 the fit's reference, so their intercepts can be wrong without a flag when the
-start subcarrier has lost lock. For these two revisions only, software
-discards a result whose ``start`` names a subcarrier that ``LOCK`` shows
-unlocked.
+start subcarrier has lost lock. Software therefore discards a result whose
+``start`` names a subcarrier that ``LOCK`` shows unlocked. In ``pab_eco2``
+this applies only to each polarization's first beat with its reject flag
+clear after a core reset.
 
 Registers
 ---------

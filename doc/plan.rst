@@ -896,11 +896,10 @@ first, so it settles the reference.
   back, the previous block's beat loads at ``S + 135`` and the first X record
   is taken at ``S + 158``, 23 cycles later (31 for Y).
 * Each polarization has a reference-valid flop, reset to 0 and set when the
-  result register loads that polarization's intercept. When a block must keep
-  the reference and the flop is 0, the polarization is rejected through the
-  hold path of peak qualification. Its reject flag is set at its first
-  record instead of cleared, and its intercept, slope and the skew repeat the
-  previous beat (0 after a reset).
+  result register loads that polarization's intercept. While the flop is 0, a
+  block that keeps the reference takes the polarization's first record
+  instead, as the base does. So a block whose streams all qualify always
+  reports a fit, and only peak qualification sets a reject flag.
 * The first record enters the sums with a difference of 0, as it does in the
   base, so the kept reference stands in for its delay. The peak log still
   holds the record's own delay.
@@ -915,9 +914,17 @@ gives an intercept of -25.007 and a slope of -0.817 lag per unit of ``x``. In
 ``pab_eco2`` block 35 keeps 5.000 as the reference. Subcarrier 6 enters as 0
 and the others as -0.3 to +0.3, and the fit gives an intercept of 4.993 and a
 slope of +0.0061 (beat 34 had +0.0059). Both polarizations read alike, so the
-skew is 0 and neither flag is set. Had subcarrier 6 dropped before block 0
-instead, block 0 would start at 6 with no intercept reported yet, and beat 0
-would carry both reject flags with every fit field 0.
+skew is 0 and neither flag is set.
+
+After a reset the first records serve until each polarization has reported
+an intercept. When no subcarrier is locked after the reset (``lock_status`` at
+0), every block starts at an unlocked subcarrier and keeps the reference.
+Block 0 then takes its first records and every later block the intercepts of
+the beat before it. The same holds when the start subcarrier drops before
+every block, for example subcarrier 7 falling for 150 cycles in every 300, so
+that every block starts at 7. With clean pilots every beat carries a fit and
+neither flag. Like the base, beat 0 is fitted against its start subcarrier's
+own delay and can be wrong without a flag when that subcarrier has lost lock.
 
 The last reported intercept is the mean of a whole block's delays, so it
 follows the locked delays block by block even when the same subcarrier drops
@@ -933,20 +940,21 @@ A rule that waits for the first locked record would have to hold the records
 before it and pass them through the difference stage again, about 100 cells
 for one held record and more for several. Keeping the reported intercept
 needs a 2-to-1 multiplexer in front of each existing reference register
-(32 bits), the two valid flops and the first-record input of the reject
-flags.
+(32 bits) and the two valid flops, which gate the multiplexer's select in
+their polarization.
 
 The synthesis of the patched RTL gives 145 cells for the start selection
-(``pab_start_select``, 33 flip-flops) and 80 for the kept reference
+(``pab_start_select``, 33 flip-flops) and 83 for the kept reference
 (``pab_reference_keep``, 2 flip-flops), where the mapper builds every bit of
-the multiplexer from two cells. The multiplexer has a module of its own, so
-that its outputs are nets that the netlist change can put in front of the
-reference registers. The netlist change on ``pab_eco1``'s layout adds 205
-cells and moves none (run 019): 137 for the start selection, 42 for the kept
-reference, where the script joins each bit's two cells into one ``AO22``, 23
-for the subcarrier of later frames, one ``OR2`` in front of each reject flag
-and one more in ``pab_fit``. That leaves 45 of the 250 for repair buffers,
-fewer than ``pab_eco1`` leaves. 32 of the cells serve the rule that an
-unlocked start keeps the reference, most of them the 16-to-1 multiplexer that
-reads the start subcarrier's lock bit. Without that rule the change would
-come to 173 cells.
+the multiplexer from two cells. Peak qualification stays as in ``pab_eco1``.
+The multiplexer has a module of its own, so that its outputs are nets that the
+netlist change can put in front of the reference registers. In run 019 the
+netlist change on ``pab_eco1``'s layout added 205 cells and moved none. 137 of
+them were for the start selection, 42 for the kept reference, where the script
+joins each bit's two cells into one, and 23 for the subcarrier of later
+frames. The other 3 served a reject rule that the present RTL does not have,
+and no netlist change of the present RTL has been run yet. That leaves about
+45 of the 250 for repair buffers, fewer than ``pab_eco1`` leaves. 32 of the
+cells serve the rule that an unlocked start keeps the reference, most of them
+the 16-to-1 multiplexer that reads the start subcarrier's lock bit. Without
+that rule the change would come to 173 cells.
