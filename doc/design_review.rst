@@ -151,10 +151,11 @@ covered by the run named in the last column.
      - Serious
      - A block whose start a drop chose, or whose start subcarrier is
        unlocked, keeps each polarization's last reported intercept as the
-       reference. Without one since the reset the polarization is rejected
-       (ER-2, ER-3).
+       reference. Without one since the reset the polarization takes its
+       first record, as the base does (ER-2, ER-3).
      - Model tests ``test_worked_example`` and
-       ``test_no_reference_after_reset_rejects`` (exist and pass).
+       ``test_no_reference_after_reset_takes_the_first_record`` (exist and
+       pass).
        The ``eco2_reference`` case of ``+test=eco`` passes on the ``pab_eco2`` RTL (the case
        reads +4.993 lags).
    * - E-2
@@ -261,13 +262,17 @@ revisions are runs 027 and 028 (rows E-2, E-5 and ER-6).
        the reference is -27.0 and the intercept -25.0, with no flag.
      - Serious
      - A reference-valid flop per polarization, reset to 0. A block that must
-       keep the reference without one rejects that polarization through the
-       hold path of peak qualification. The software rule is in
-       doc/interface.rst, section "Results".
-     - Model tests ``test_no_reference_after_reset_rejects`` and
-       ``test_no_reference_in_one_polarization_only``.
-       The ``eco2_reference`` case of ``+test=eco`` with a drop before block 0, passing on the
-       ``pab_eco2`` RTL.
+       keep the reference without one takes that polarization's first
+       record, as the base does. Rejecting the polarization instead left
+       every beat rejected when every block kept the reference, for example
+       with nothing locked after a reset. Each polarization's first accepted
+       beat after a reset therefore has the base's hazard, and the software
+       rule for it is in doc/interface.rst, section "Results".
+     - Model tests ``test_no_reference_after_reset_takes_the_first_record``,
+       ``test_no_reference_in_one_polarization_only``,
+       ``test_nothing_locked_after_a_reset_still_fits`` and
+       ``test_start_subcarrier_dropping_before_every_block_still_fits``.
+       The ``eco2_reference`` case of ``+test=eco`` with a drop before block 0.
    * - ER-3
      - The kept reference can be a record that peak qualification rejected.
        Subcarrier 5's X record at -27.0 is rejected and becomes the
@@ -340,9 +345,8 @@ revisions are runs 027 and 028 (rows E-2, E-5 and ER-6).
      - The busy flop and the bit counter are reset with the core reset, and
        each polarization's flag clears at its first record of every block.
        The delay lines need no reset.
-     - Model tests ``test_flags_clear_with_each_block``,
-       ``test_reset_forgets_the_held_fit`` and
-       ``test_reject_without_reference_clears_with_the_next_block``. The
+     - Model tests ``test_flags_clear_with_each_block`` and
+       ``test_reset_forgets_the_held_fit``. The
        four-state simulation of the ECO RTL (no unknown lane clock gate
        enable after reset) and the ``eco1_hold`` case of ``+test=eco1``, both passing on the
        ``pab_eco1`` and ``pab_eco2`` RTL.
