@@ -61,9 +61,11 @@ flow stages.
        0 and shifts every following block.
      - Serious
      - Blocks are checked beat by beat; after a reset or a break the capture
-       drops beats to the next block start and counts the loss.
+       drops beats to the next tag 0 beat, which starts a block, and counts
+       the loss.
      - ``core_reset`` (reset at several beats of a stream, a lost beat, a
-       ninth beat, each followed by correct blocks)
+       ninth beat, a ninth tag 0 beat, blocks cut after 9 to 247 beats, each
+       followed by correct blocks)
    * - DR-7
      - Registers behind a closed clock gate miss their synchronous reset and
        keep their power-up state.
@@ -83,7 +85,9 @@ flow stages.
        register without reset.
      - ``core_reset_apb``, ``apb_reset``, ``both_resets`` (each reset in
        every cycle of a read and a write, an access in the first cycle after
-       each reset)
+       each reset); ``core_reset_apb`` also steps the core reset by 0.3 ns
+       through a pilot write and a CTRL write, and checks that an access
+       ending with ``pslverr`` had no effect
    * - DR-9
      - A flat peak makes the parabola's denominator 0 and the divider returns
        nearly 1.
