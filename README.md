@@ -19,7 +19,11 @@ edge in bold. No routing is drawn.
 
 ## Targets and results
 
-The RTL is frozen at commit 8dd87da. The base's figures come from
+The RTL was frozen at commit 8dd87da and changed after the freeze for three
+defects: the APB crossing's outcome when a core reset meets an access and the
+capture's block start in the base (commits ba82613 and 29d95b3), and the fit's
+reference after a reset in `pab_eco2`'s patch (commit 3dc88dc). The layouts
+below hold the RTL from before these changes. The base's figures come from
 [run 021](runs/021_clean_signoff.rst), `make signoff RECORD=1` from an empty
 build folder at commit 816b03c, which rebuilt run 018's layout byte for byte.
 ECO 1's figures come from [run 027](runs/027_eco1_leaf.rst), its sign-off
@@ -108,22 +112,24 @@ Open:
   ([run 034](runs/034_clock_tree_trial.rst), section Not done). The base's
   ECO stage runs the clear step that moves new cells from under held clock
   wires, as the revisions do (commit be3d056).
-* Four mutants of the sign-off's draw on the base survive: the fit's gate
-  enable (`rtl/pab_fit.sv:138`, two), lane 1's gate enable
-  (`rtl/pab_lane.sv:73`) and the store's `lane_valid` reset
-  (`rtl/pab_spectrum_store.sv:145`). Our own RTL runs catch all four with
-  probes inside the design (specification, section Clocks, resets and test),
-  which the sign-off's bench may not use, so its count stays 27 of 30 and 18
-  of 20, and a fifth (`rtl/pab_booth_pkg.sv:11`) is equivalent
-  ([run 021](runs/021_clean_signoff.rst), section Release bars, and
-  [run 008](runs/008_signoff.rst), section Mutants).
-* The mutant of `pab_eco2`'s draw with `state == LOG` stuck at 1 in
-  `u_regs.finish` (`rtl/pab_regs.sv:223`) survives. It changes no output,
-  but the sign-off's own proof is cut off undecided, so it stays a survivor
-  within the bars ([run 028](runs/028_eco2.rst), section Release bars).
+* Five mutants of the sign-off's draw on the mended base RTL survive (run
+  of `make function` at commit 0644f4e): the fit's gate enable
+  (`rtl/pab_fit.sv:138`, two), lane 1's gate enable (`rtl/pab_lane.sv:73`),
+  the store's `lane_valid` reset (`rtl/pab_spectrum_store.sv:145`) and
+  `state == LOG` stuck at 1 in `u_regs.finish` (`rtl/pab_regs.sv:228`). Our
+  own RTL runs catch the first four with probes inside the design
+  (specification, section Clocks, resets and test), which the sign-off's
+  bench may not use. The fifth changes no output, since `log_done` comes
+  only in that state, but the sign-off's own proof is cut off undecided
+  ([run 028](runs/028_eco2.rst), section Release bars). A sixth
+  (`rtl/pab_booth_pkg.sv:11`) is equivalent ([run 008](runs/008_signoff.rst),
+  section Mutants). The counts are 27 of 30 and 17 of 20.
 * The instance count is about 60% over the planned 50,000, because each lane
   takes about 31,000 cells. The throughput and latency goals need two lanes,
   so `LANES` stays 2 (specification, section Outline).
+* An extra tag 0 beat directly before a block's first beat costs that
+  block, since it starts a block that takes the next block's first seven
+  beats and then breaks (interface, section Pilot capture link).
 * The parabolic interpolation on squared magnitudes is biased toward the
   nearest lag (specification, section Magnitude and peak).
 * ECO 2's patched RTL synthesizes to 46.11% of the frozen core, over the 46%
@@ -147,8 +153,9 @@ Closed:
   probes (commits d41c5b1 and 5f269ca). The ECO 1 testbench patch no
   longer carries the same change.
 * The bit-exact reference model with its tests and generated vectors, and
-  the full RTL at `LANES = 2`, frozen at commit 8dd87da, whose testbench's
-  eleven runs pass with the function checks.
+  the full RTL at `LANES = 2`, frozen at commit 8dd87da and mended since,
+  whose testbench runs pass with the function checks, in the base and in
+  both revisions' trees.
 * The flow from synthesis to GDS with the ECO stage on the routed database,
   and the hand-off views of the base and of `pab_eco2`
   ([runs](runs/README.rst) for each run's record).
