@@ -164,8 +164,9 @@ tag 0 beat, for example, breaks its block and starts a new one, which the
 next beat (tag 1) breaks, so ``LOSS.blocks`` counts two.
 
 So a lost, extra or misplaced beat never shifts a later block. It costs the
-block it falls in, and also the next block when it carries tag 0 and comes
-directly before that block's first beat.
+block it falls in, and also the next block when tag 0 beats come directly
+before that block's first beat, from an extra tag 0 beat or from a block cut
+inside its first stream.
 
 The capture holds two banks. A block fills one bank while the engine works on
 the other. When a block completes and the other bank is still in use,

@@ -127,8 +127,9 @@ Open:
 * The instance count is about 60% over the planned 50,000, because each lane
   takes about 31,000 cells. The throughput and latency goals need two lanes,
   so `LANES` stays 2 (specification, section Outline).
-* An extra tag 0 beat directly before a block's first beat costs that
-  block, since it starts a block that takes the next block's first seven
+* Tag 0 beats directly before a block's first beat, from an extra tag 0
+  beat or from a block cut inside its first stream, cost that block too,
+  since the block that they start or continue takes that block's first tag 0
   beats and then breaks (interface, section Pilot capture link).
 * The parabolic interpolation on squared magnitudes is biased toward the
   nearest lag (specification, section Magnitude and peak).
