@@ -459,6 +459,16 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 17 check markers after attempt 4
      -
      -
+   * - 036
+     - the base rebuilt from synthesis with the mended RTL on the deeper
+       tree, its ECO stage (six route attempts) and SIGNOFF PASS
+     - +35.2
+     - 0
+     - +5.1
+     - 0
+     - 0 (routing), 0 (deck)
+     - 85,512
+     - 12,090
 
 Records
 -------
@@ -554,3 +564,7 @@ Records
   shorts of repair buffers under held clock wires that no release could
   free, the clear step taken up by the base, and the route loop stopped
   after four attempts that did not converge.
+* ``036_mended_base.rst``: the base rebuilt from synthesis with the mended
+  RTL on the deeper tree, its ECO stage's six route attempts across a stop
+  of the machine, SIGNOFF PASS with every own check passed, clock slew
+  42.2 ps worst at TT.

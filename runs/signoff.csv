@@ -4,19 +4,19 @@ pab,bench_pilot_wait_pclk,8
 pab,bench_result_latency_cycles,1135
 pab,bench_traffic_end_ns,21764
 pab,bench_traffic_start_ns,10494
-pab,cell_area_um2,11884.4
+pab,cell_area_um2,12090.5
 pab,core_area_um2,38817.8
 pab,die_area_um2,40646.7
 pab,excepted_endpoints,400
 pab,exceptions,18
-pab,hold_slack_ns,0.005112
+pab,hold_slack_ns,0.005143
 pab,max_delays_ns,0.8888
 pab,period_ns,0.8888
-pab,power_mw,119.278
-pab,setup_slack_ns,0.044613
-pab,synth_cells,78847
+pab,power_mw,124.89
+pab,setup_slack_ns,0.035208
+pab,synth_cells,78771
 pab,timed_endpoints,49728
-pab,wire_length_um,555251
+pab,wire_length_um,562360
 pab_eco1,bench_block_interval_cycles,1024
 pab_eco1,bench_pilot_wait_pclk,8
 pab_eco1,bench_result_latency_cycles,1162

@@ -13,105 +13,113 @@ revisions follow the frozen base: `pab_eco1` adds peak qualification, and
 
 ![Floorplan of the routed block: store and peak log macros along the north edge, the pass-through band with its two register columns across the middle, lane 1 in and above the band, lane 0, the fit and the scheduler in the south half](doc/images/pab_layout.png)
 
-Routed block of run 018, 285.12 x 142.56 um, drawn by `make picture`.
-Standard cells are coloured by unit and macros are outlined with their pin
-edge in bold. No routing is drawn.
+Routed block of [run 036](runs/036_mended_base.rst), 285.12 x 142.56 um,
+drawn by `make picture`. Standard cells are coloured by unit and macros are
+outlined with their pin edge in bold. No routing is drawn.
 
 ## Targets and results
 
 The RTL was frozen at commit 8dd87da and changed after the freeze for three
 defects: the APB crossing's outcome when a core reset meets an access and the
 capture's block start in the base (commits ba82613 and 29d95b3), and the fit's
-reference after a reset in `pab_eco2`'s patch (commit 3dc88dc). The layouts
-below hold the RTL from before these changes. The base's figures come from
-[run 021](runs/021_clean_signoff.rst), `make signoff RECORD=1` from an empty
-build folder at commit 816b03c, which rebuilt run 018's layout byte for byte.
-ECO 1's figures come from [run 027](runs/027_eco1_leaf.rst), its sign-off
-in its tree on run 018's layout, with the flow at commit 652b2aa and resumed
-at ec63c03. ECO 2's come from [run 028](runs/028_eco2.rst), its sign-off in
-its tree on run 027's layout, with the flow at commit ec63c03 and the views
-at 7f0897f. Runs 029 to 031 rebuilt all three layouts byte for byte (dates
-aside) from a clean checkout of commit eb96485, pulled to bdd252d and
-4e39d0a, with the same sign-off figures. Since commit 8d34c74 the flow
-builds a different clock tree (runs 033 to 035), so `make signoff` at this
-commit no longer rebuilds these layouts, and no layout of the new flow is
-signed off yet. Timing is at the slow corner (SS,
+reference after a reset in `pab_eco2`'s patch (commit 3dc88dc). The base's
+figures come from [run 036](runs/036_mended_base.rst): the mended RTL laid
+out from synthesis on the deeper clock tree with the flow at commit a5710e0,
+and `make signoff-base RECORD=1` at commit 0ae99d1, which changed no RTL or
+flow file. ECO 1 and ECO 2 are not yet laid out on this base. Their columns
+still hold their layouts on the earlier base (run 018's layout, RTL from
+before the three changes, the earlier clock tree): ECO 1 from
+[run 027](runs/027_eco1_leaf.rst), with the flow at commit 652b2aa and
+resumed at ec63c03, and ECO 2 from [run 028](runs/028_eco2.rst), with the
+flow at commit ec63c03 and the views at 7f0897f; runs 029 to 031 rebuilt
+them byte for byte from a clean checkout of commit eb96485. Since commit
+8d34c74 the flow builds the deeper clock tree, so `make signoff` at this
+commit does not rebuild those two layouts. Timing is at the slow corner (SS,
 0.63 V, 100 C) in the `func` mode with the specification's 5% derates, 10%
 on the SRAM macros, 27 ps setup and 8 ps hold uncertainty, unless a row says
 otherwise. Figures that rest on the SRAMs' typical-only view are estimates.
 
-| Target | Specification | Base, run 021 | ECO 1, run 027 | ECO 2, run 028 |
+| Target | Specification | Base, run 036 | ECO 1 on the earlier base, run 027 | ECO 2 on the earlier base, run 028 |
 |---|---|---|---|---|
-| Setup, every mode and corner | 888.8 ps period | +44.6 ps | +0.5 ps | +3.8 ps |
-| Hold, both modes, every corner | >= 0 | +5.1 ps (FF), +9.7 ps (TT), +12.7 ps (SS) | +4.6 ps (FF), +8.8 ps (TT), +13.7 ps (SS) | +4.6 ps (FF), +8.8 ps (TT), +13.8 ps (SS) |
+| Setup, every mode and corner | 888.8 ps period | +35.2 ps | +0.5 ps | +3.8 ps |
+| Hold, both modes, every corner | >= 0 | +5.1 ps (FF), +8.0 ps (TT), +7.1 ps (SS) | +4.6 ps (FF), +8.8 ps (TT), +13.7 ps (SS) | +4.6 ps (FF), +8.8 ps (TT), +13.8 ps (SS) |
 | Block interval, back to back (bench) | at most 1,024 cycles | 1,024 | 1,024 | 1,024 |
 | Result latency, engine idle (bench) | at most 1,200 cycles | 1,135 | 1,162 | 1,162 |
-| Instances | about 50,000, ceiling 100,000 | 78,847 synthesized, 84,590 placed, 73,438 logic cells without buffers and ties | 79,092 synthesized, 84,735 placed, 73,696 logic cells | 79,486 synthesized, 84,935 placed, 74,045 logic cells |
+| Instances | about 50,000, ceiling 100,000 | 78,771 synthesized, 85,512 placed, 73,377 logic cells without buffers and ties | 79,092 synthesized, 84,735 placed, 73,696 logic cells | 79,486 synthesized, 84,935 placed, 74,045 logic cells |
 | ECO size | at most 250 cells added or moved | | 154 added, 0 moved (9 removed, 4 resized, 710 nets rerouted) | 217 added, 0 moved (17 removed, 9 resized, 768 nets rerouted) |
-| SLVT share of logic instances | at most 28% | 11.3% | 11.3% | 11.3% |
-| Starting utilization | 46%, fixed at RTL freeze | 45.86% synthesized (runs 006, 028), 50.1% routed with taps and macros | the base's outline (45.86%), patched RTL 45.94% (not judged), 50.1% routed | the base's outline (45.86%), patched RTL 46.11% (not judged), 50.2% routed |
+| SLVT share of logic instances | at most 28% | 11.2% | 11.3% | 11.3% |
+| Starting utilization | 46%, fixed at RTL freeze | the frozen outline (45.86% synthesized, runs 006 and 028), 50.6% routed with taps and macros | the base's outline (45.86%), patched RTL 45.94% (not judged), 50.1% routed | the base's outline (45.86%), patched RTL 46.11% (not judged), 50.2% routed |
 | Router violations | 0 | 0 | 0 | 0 |
-| Clock-pin slew at TT | at most 60 ps (tree target) | 36.8 ps at the registers, 80.3 ps at four leaf buffer inputs (missed) | 36.8 ps at the registers, the same leaf buffer inputs up to 80.3 ps (missed) | 36.4 ps at the registers, the same leaf buffer inputs up to 80.3 ps (missed) |
+| Clock-pin slew at TT | at most 60 ps (tree target) | 32.6 ps at the registers, 42.2 ps worst tree pin (`sram_clock_trunk/A`) | 36.8 ps at the registers, four leaf buffer inputs up to 80.3 ps (missed) | 36.4 ps at the registers, the same leaf buffer inputs up to 80.3 ps (missed) |
 | Pass-through and port registers | within 44.4 ps of the mean | passed at SS, TT and FF | passed at SS, TT and FF | passed at SS, TT and FF |
-| Coverage, lines and branches | 90% | 99.5% and 98.5% | 99.6% and 98.6% | 99.6% and 98.7% |
-| Mutants caught | 26 of 30, 14 of 20 | 90% of each draw | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 |
-| Static IR drop | 3% per rail | 1.43% (10.0 mV) | 1.43% (10.0 mV) | 1.43% (10.0 mV) |
-| Slew | 320 ps | no pin over | no pin over (308.3 ps worst) | no pin over |
+| Coverage, lines and branches | 90% | 99.6% and 98.6% | 99.6% and 98.6% | 99.6% and 98.7% |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 |
+| Static IR drop | 3% per rail | 1.40% (9.8 mV) | 1.43% (10.0 mV) | 1.43% (10.0 mV) |
+| Slew | 320 ps | no pin over (318.2 ps worst, SS) | no pin over (308.3 ps worst) | no pin over |
 | DRC, LVS | clean | both pass | both pass | both pass |
 | Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 28 checks passed with `frozen` | SIGNOFF PASS, 28 checks passed with `frozen` |
 
 ## What is closed and what is open
 
-The block is not signed off, and release 1.0 is not declared. The sign-off
-command passes at every level, and so do its release bars (`signoff run
---release`, with `release: true` in each report), but our own clock slew
-check misses at four leaf buffer inputs of the base's clock tree, which both
-revisions keep. The design counts as signed off only when the command and
-our own checks pass together, so `make signoff` fails, and the miss stands
-in `signoff/pending` with its best figure.
+The block is not signed off, and release 1.0 is not declared. The base with
+the mended RTL passes the sign-off command and every own check on its new
+layout (run 036). ECO 1 and ECO 2 still have to be laid out on that base and
+signed off; their signed-off layouts rest on the earlier base, whose clock
+tree misses our own clock slew check at four leaf buffer inputs. The design
+counts as signed off only when the command and our own checks pass together
+at every level, so the miss stands in `signoff/pending` until both revisions
+pass on the new base.
 
 | Level | Layout, repeated in | Sign-off command | Release bars | Own checks |
 |---|---|---|---|---|
-| `pab` | run 021, runs 029 and 032 | SIGNOFF PASS | 28 passed, `record` 20 of 20 | all pass but clock slew |
-| `pab_eco1` | run 027, runs 030 and 032 | SIGNOFF PASS | 29 passed, `record` 21 of 21 | all pass but clock slew |
-| `pab_eco2` | run 028, runs 030 to 032 | SIGNOFF PASS | 29 passed, `record` 21 of 21 | all pass but clock slew |
+| `pab` | run 036 | SIGNOFF PASS | not run on this layout | all pass |
+| `pab_eco1` | run 027 on the earlier base, runs 030 and 032 | SIGNOFF PASS | 29 passed, `record` 21 of 21 | all pass but clock slew |
+| `pab_eco2` | run 028 on the earlier base, runs 030 to 032 | SIGNOFF PASS | 29 passed, `record` 21 of 21 | all pass but clock slew |
 
 Open:
 
-* Clock slew. Four leaf buffer inputs of the base's tree reach up to 80.3 ps
-  at TT against the tree's 60 ps target in the signed-off layouts of runs
-  021, 027 and 028, while the sign-off's own check at the registers passes.
-  The cause is the far wire of one branch net whose driver sits under the
-  SRAM row, 95 um from its farthest leaf buffer
+* Clock slew. Four leaf buffer inputs of the earlier base's tree reach up
+  to 80.3 ps at TT against the tree's 60 ps target in the signed-off layouts
+  of runs 021, 027 and 028, while the sign-off's own check at the registers
+  passes. The cause is the far wire of one branch net whose driver sits
+  under the SRAM row, 95 um from its farthest leaf buffer
   ([run 033](runs/033_clock_slew_diagnosis.rst)). Three fixes failed
   ([run 010](runs/010_clock_trunk_rule.rst),
   [run 011](runs/011_split_tree.rst)). The fourth, a tree builder run with a
   fanout limit of 8 that adds and balances two H-tree levels, passed its
-  trial through detailed route with no tree pin over 60 ps (45.5 ps worst)
-  and setup and hold at or better than run 021's at that stage
-  ([run 034](runs/034_clock_tree_trial.rst)). The base and both revisions
-  still have to be rebuilt and signed off on it. The base's rebuild (run
-  035) took up the revisions' clear step in its ECO stage, whose route loop
-  was then stopped after four attempts that left 18, 11 and 17 new check
-  markers ([run 035](runs/035_base_rebuild.rst)).
-* `make signoff` from a clean checkout takes about 9 hours 50 minutes alone
-  on 8 threads, longer than the machine runs without a stop, so it has run
-  in three pieces that resume by content ([run 031](runs/031_clean_eco2.rst)).
+  trial through detailed route ([run 034](runs/034_clock_tree_trial.rst)),
+  and the base with the mended RTL, rebuilt from synthesis on it, passes
+  the check at every corner and in both modes on its final layout, 42.2 ps
+  worst at TT ([run 036](runs/036_mended_base.rst)). Both revisions are
+  still to be laid out on this base.
+* ECO 1 and ECO 2 on the new base. Their patched RTL is synthesized on it,
+  and each ECO's size on the new base is not yet measured. On the machine of
+  run 036 the base's ECO stage took six route attempts and about 9 hours,
+  each attempt's first router pass 27 to 41 minutes however few nets it
+  routed, so each revision's ECO stage takes more than one of the machine's
+  runs between stops.
+* `make signoff` from a clean checkout took about 9 hours 50 minutes alone
+  on 8 threads in run 031, longer than the machine runs without a stop, so
+  it has run in three pieces that resume by content
+  ([run 031](runs/031_clean_eco2.rst)). The machine of run 036 is slower
+  (stages to detailed route 3 hours 15 minutes against 1 hour 45 minutes in
+  run 029, and about 9 hours for the base's ECO stage), so it now takes
+  more pieces.
   With every stage built it runs all three levels in one make call in about
   an hour ([run 032](runs/032_signoff_one_piece.rst)).
-* Flow changes since runs 021, 027 and 028 that no signed-off layout has
-  been through yet. The ECO release gives each marker its own margin, so a
+* Flow changes since runs 027 and 028 that no signed-off revision has been
+  through yet. The ECO release gives each marker its own margin, so a
   marker on a held net no longer hides one on a new net (commit 7ff2870).
   The ECO stage adds the module levels of a netlist change's cells before it
   reads parasitics (commit ea00027). ECO 2's netlist change gives new loads
   on an existing net a buffer of their own where they are more than four and
   over a quarter of its load, which keeps its 18 new reset inputs off
   `core_rst` and the block's critical path, 209 cells instead of 205 (commit
-  404d195). The spacing rule of the clock tree step reached only the
-  H-tree's upper levels, not the branch nets that its comment names
-  ([run 034](runs/034_clock_tree_trial.rst), section Not done). The base's
-  ECO stage runs the clear step that moves new cells from under held clock
-  wires, as the revisions do (commit be3d056).
+  404d195). The base's layout of run 036 has been through the release's
+  margins, the clear step in its own ECO stage (commit be3d056) and the
+  deeper tree, whose spacing rule reached only the H-tree's upper levels,
+  not the branch nets that its comment names
+  ([run 034](runs/034_clock_tree_trial.rst), section Not done).
 * Five mutants of the sign-off's draw on the mended base RTL survive (run
   of `make function` at commit 0644f4e): the fit's gate enable
   (`rtl/pab_fit.sv:138`, two), lane 1's gate enable (`rtl/pab_lane.sv:73`),
@@ -160,11 +168,17 @@ Closed:
 * The flow from synthesis to GDS with the ECO stage on the routed database,
   and the hand-off views of the base and of `pab_eco2`
   ([runs](runs/README.rst) for each run's record).
-* Both ECO revisions, signed off by the command with the clock tree, pins
-  and outline frozen, 154 and 217 cells added and none moved (runs 027 and
-  028), and the `lock_status` path of `pab_eco2` timed on its layout
+* The base with the mended RTL, laid out from synthesis on the deeper
+  clock tree and signed off by the command with every own check passed
+  ([run 036](runs/036_mended_base.rst)).
+* Both ECO revisions on the earlier base, with the RTL from before the
+  changes after the freeze, signed off by the command with the clock tree,
+  pins and outline frozen, 154 and 217 cells added and none moved (runs 027
+  and 028), and the `lock_status` path of `pab_eco2` timed on its layout
   (integration notes, section ECO revisions).
-* CI (`make ci`) passed in 18 minutes at the landing of commit 70eaf2f, and `.ci/run` passed in 20 minutes on a fresh clone of commit 0bec0b8 with an empty HOME, beside the base's ECO stage.
+* CI (`.ci/run`, which calls `make ci`) passed in 29 minutes at the landing
+  of commit 331b404, and `.ci/run` passed in 20 minutes on a fresh clone of
+  commit 0bec0b8 with an empty HOME, beside the base's ECO stage.
 
 ## Build and sign-off
 
@@ -180,7 +194,8 @@ Closed:
 | `make test-check-floorplan`, `test-backend-checks`, `test-views-checks`, `test-own-sims` | The own checks on damaged copies or bad inputs, where each must fail |
 
 The stage times on 8 threads are in the run records of the base
-([run 021](runs/021_clean_signoff.rst)), of ECO 1 and ECO 2 (runs 027 and
+([run 021](runs/021_clean_signoff.rst), and on a slower machine
+[run 036](runs/036_mended_base.rst)), of ECO 1 and ECO 2 (runs 027 and
 028) and of the clean checkout ([run 031](runs/031_clean_eco2.rst)).
 
 ## Tools
