@@ -711,15 +711,37 @@ def prove_pairs(base, patched, pairs, work, held=(), expand=None):
     """Pairs (patched bit, base bit) that ABC proves equal by SAT sweeping of one miter holding both cones."""
     if not pairs:
         return []
-    work.mkdir(parents=True, exist_ok=True)
     leaf_names = {}
     patched_cones = ConeWriter(patched, "p", leaf_names, held)
     base_cones = ConeWriter(base, "b", leaf_names, held, expand)
-    outputs = []
+    assigns = [f"{patched_cones.wire(patched_bit)} ^ {base_cones.wire(base_bit)}" for patched_bit, base_bit in pairs]
+    return sweep_miter(work, leaf_names, patched_cones, base_cones, assigns)
+
+
+GATE_OPERATORS = {"OR2x2_ASAP7_75t_L": "|", "AND2x2_ASAP7_75t_L": "&", "XOR2x1_ASAP7_75t_L": "^"}
+
+
+def prove_gates(base, patched, gates, work, expand=None):
+    """For each (wanted patched bit, present base bit, other patched bit, gate master, invert), whether ABC proves
+    that the gate on the present net and the other net, inverted where asked, gives the wanted function."""
+    if not gates:
+        return []
+    leaf_names = {}
+    patched_cones = ConeWriter(patched, "p", leaf_names)
+    base_cones = ConeWriter(base, "b", leaf_names, expand=expand)
     assigns = []
-    for index, (patched_bit, base_bit) in enumerate(pairs):
-        outputs.append(f"diff{index}")
-        assigns.append(f"  assign diff{index} = {patched_cones.wire(patched_bit)} ^ {base_cones.wire(base_bit)};")
+    for wanted, present, other, master, invert in gates:
+        operand = f"{'~' if invert else ''}{patched_cones.wire(other)}"
+        assigns.append(f"{patched_cones.wire(wanted)} ^ ({base_cones.wire(present)} {GATE_OPERATORS[master]} "
+                       f"{operand})")
+    return sweep_miter(work, leaf_names, patched_cones, base_cones, assigns)
+
+
+def sweep_miter(work, leaf_names, patched_cones, base_cones, differences):
+    """Whether ABC proves each difference of the two netlists' cones constant 0."""
+    work.mkdir(parents=True, exist_ok=True)
+    outputs = [f"diff{index}" for index in range(len(differences))]
+    assigns = [f"  assign diff{index} = {difference};" for index, difference in enumerate(differences)]
     body = patched_cones.lines() + base_cones.lines() + assigns
     (work / "miter.v").write_text(module_text("miter", leaf_names, outputs, body))
     commands = [f"read_liberty -ignore_miss_func {' '.join(str(path) for path in combinational_liberty())}",
@@ -747,7 +769,7 @@ def prove_pairs(base, patched, pairs, work, held=(), expand=None):
         for _ in range(latches):
             handle.readline()
         literals = [int(handle.readline().split()[0]) for _ in range(count)]
-    proved = [False] * len(pairs)
+    proved = [False] * len(differences)
     for position, literal in enumerate(literals):
         if literal == 0:
             proved[order[position]] = True
@@ -1991,7 +2013,10 @@ class Eco:
 
     # An endpoint whose patched function is its present one combined with one other net (f = g | x, g & x or
     # g ^ x, x possibly inverted) keeps its cone and gets one gate in front of its pin, where the random words show
-    # it. The final check proves the result.
+    # it and ABC proves it. The words alone can match a wrong net: on ECO 1's mended base the fit's clock gate enable
+    # is 1 on every random word but one counterexample, and a reset net of the same value there matched as well as
+    # the new compare_busy flop (run 037). So every net that the words match is proved, cheapest first, and the
+    # cheapest proved one is taken; with none proved the endpoint is left to the other methods.
     def mend_with_gate(self, key):
         if key[0] not in ("D", "E") or key not in self.base_data or key[1] in self.new_flops:
             return False
@@ -2007,7 +2032,7 @@ class Eco:
                  ("XOR2x1_ASAP7_75t_L", False, lambda x: present ^ x),
                  ("OR2x2_ASAP7_75t_L", True, lambda x: present | (~x & mask)),
                  ("AND2x2_ASAP7_75t_L", True, lambda x: present & ~x))
-        best = None
+        matches = []
         patched = self.patched
         names = fanin_cells(patched, [self.patched_data[key]])
         sources = {("G", name, pin) for name in names for pin in patched.cells[name].outputs
@@ -2024,11 +2049,22 @@ class Eco:
                 if combine(word) != wanted:
                     continue
                 cost = self.creation_cost(bit, set()) + invert
-                if best is None or cost < best[0]:
-                    best = (cost, master, invert, bit)
-        if best is None or best[0] >= 4:
+                if cost < 4:
+                    matches.append((cost, len(matches), master, invert, bit))
+        if not matches:
             return False
-        _, master, invert, bit = best
+        matches.sort(key=lambda match: match[:2])
+        self.gate_proofs = getattr(self, "gate_proofs", 0) + 1
+        proved = prove_gates(self.base, patched,
+                             [(self.patched_data[key], base_bit, bit, master, invert)
+                              for _, _, master, invert, bit in matches],
+                             Path(self.arguments.work) / "gate" / str(self.gate_proofs), self.expansions())
+        chosen = [match for match, equal in zip(matches, proved) if equal]
+        if len(matches) > 1 or not chosen:
+            self.say(f"One gate for {key[1]}: {len(matches)} nets match on the words, {len(chosen)} proved")
+        if not chosen:
+            return False
+        _, _, master, invert, bit = chosen[0]
         iterm = self.endpoint_pin(key)
         point = self.attach_point(iterm)
         present_net = point.getNet()
