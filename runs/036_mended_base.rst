@@ -187,11 +187,24 @@ the 60 ps target on its final layout. The slow and fast corners have no
 limit; their worst tree pins are 48.5 and 42.3 ps.
 
 
+Release bars
+------------
+
+``signoff run signoff/pab.toml --release --out build/signoff/pab-release
+-j 6`` then ran on the same build folder, beside ECO 1's netlist change
+and the first steps of its ECO stage; it compared the 20 recorded figures and ended with
+``release: true`` in its report::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pab: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+ECO 1's repair step, at 35 GB beside it, was killed by the kernel for want
+of memory, and ECO 1's stage was started again once the release run had
+ended.
+
 Not done
 --------
 
-* The release bars (``signoff run --release``) were not run on this
-  layout.
 * ECO 1 and ECO 2 are not yet laid out on this base, so their ECO sizes on
   it are not measured.
 * An uninterrupted ``make`` of the ECO stage was not run; attempt 3 onward

@@ -72,7 +72,7 @@ pass on the new base.
 
 | Level | Layout, repeated in | Sign-off command | Release bars | Own checks |
 |---|---|---|---|---|
-| `pab` | run 036 | SIGNOFF PASS | not run on this layout | all pass |
+| `pab` | run 036 | SIGNOFF PASS | 28 passed, `record` 20 of 20, `release: true` | all pass |
 | `pab_eco1` | run 027 on the earlier base, runs 030 and 032 | SIGNOFF PASS | 29 passed, `record` 21 of 21 | all pass but clock slew |
 | `pab_eco2` | run 028 on the earlier base, runs 030 to 032 | SIGNOFF PASS | 29 passed, `record` 21 of 21 | all pass but clock slew |
 
