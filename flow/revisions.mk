@@ -85,9 +85,10 @@ CLOCK_WIRES_FROM := $(REVISION_FROM)/final.odb
 # Between repair and route, new and resized cells whose pins or obstructions lie under a held clock wire move to the
 # nearest clear site, since the router cannot take a pin's access past a held wire (run 023), and the held signal
 # wires that cross a new, resized or moved cell are removed, since the router does not report those shorts (run 024).
-ECO_CLEAR_INPUTS := flow/eco_clear.py flow/eco_clear.tcl flow/eco_markers.py
+# A revision searches as many rows as its 8 um reach covers (flow/eco_clear_revision.py, run 037).
+ECO_CLEAR_INPUTS := flow/eco_clear.py flow/eco_clear_revision.py flow/eco_clear.tcl flow/eco_markers.py
 ECO_CLEAR = rm -f $(BUILD)/reports/10_eco_drc_* $(BUILD)/reports/10_eco_check_accepted.rpt; \
-	openroad -python flow/eco_clear.py --start $(REVISION_FROM)/final.odb \
+	openroad -python flow/eco_clear_revision.py --start $(REVISION_FROM)/final.odb \
 		--database $(BUILD)/10_2_eco_unrouted.odb --clock-reroute $(ECO_CLOCK_REROUTE) \
 		--moves $(BUILD)/reports/10_eco_clear_moves.txt --release $(BUILD)/reports/10_eco_clear_release.txt \
 		--report $(BUILD)/reports/10_eco_clear.txt \
