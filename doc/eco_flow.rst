@@ -126,8 +126,11 @@ or moved, loses its wire. A change to a clock net's pins stops the stage.
 A clear step follows the repair (``flow/eco_clear.py``,
 ``flow/eco_clear.tcl``). A new or resized cell whose signal pin or
 obstruction lies within 18 nm of a held clock shape on M1 or M2 moves to the
-nearest clear site within four rows and 8 um, because the router cannot take
-a pin's access past a held wire. Every held signal net whose M1 or M2 wire
+nearest clear site, because the router cannot take a pin's access past a
+held wire. The base's stage searches four rows and 8 um; a revision's
+searches 8 um both across and along the rows (``flow/eco_clear_revision.py``),
+since on the deeper clock tree a new flip-flop of ECO 1 among lane 0's leaf
+wires had its nearest clear site nine rows away. Every held signal net whose M1 or M2 wire
 crosses a new, resized or moved cell loses its wire, because the router does
 not report those shorts. A global route then gives every net to route its
 guides, and the step fails where a net is left without them, since the

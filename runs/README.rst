@@ -469,6 +469,16 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 0 (routing), 0 (deck)
      - 85,512
      - 12,090
+   * - 037
+     - ECO 1's netlist change (one gate proved), repair and clear step (rows
+       within 8 um) on run 036's base; stopped in route attempt 1
+     - +117.4 (before the ECO)
+     - 0
+     - -2.1 (FF, before the ECO)
+     -
+     -
+     - 165 new or resized
+     -
 
 Records
 -------
@@ -568,3 +578,7 @@ Records
   RTL on the deeper tree, its ECO stage's six route attempts across a stop
   of the machine, SIGNOFF PASS with every own check passed, clock slew
   42.2 ps worst at TT.
+* ``037_eco1_mended_base.rst``: ECO 1 on run 036's base, the wrong net
+  that the words chose for the gate in front of the fit's clock gate, the
+  clear step's row limit on the deeper tree, and the stop in the route
+  loop.

@@ -26,7 +26,8 @@ reference after a reset in `pab_eco2`'s patch (commit 3dc88dc). The base's
 figures come from [run 036](runs/036_mended_base.rst): the mended RTL laid
 out from synthesis on the deeper clock tree with the flow at commit a5710e0,
 and `make signoff-base RECORD=1` at commit 0ae99d1, which changed no RTL or
-flow file. ECO 1 and ECO 2 are not yet laid out on this base. Their columns
+flow file. ECO 1 and ECO 2 are not yet laid out on this base (run 037
+stopped in ECO 1's route loop). Their columns
 still hold their layouts on the earlier base (run 018's layout, RTL from
 before the three changes, the earlier clock tree): ECO 1 from
 [run 027](runs/027_eco1_leaf.rst), with the flow at commit 652b2aa and
@@ -92,12 +93,20 @@ Open:
   the check at every corner and in both modes on its final layout, 42.2 ps
   worst at TT ([run 036](runs/036_mended_base.rst)). Both revisions are
   still to be laid out on this base.
-* ECO 1 and ECO 2 on the new base. Their patched RTL is synthesized on it,
-  and each ECO's size on the new base is not yet measured. On the machine of
-  run 036 the base's ECO stage took six route attempts and about 9 hours,
-  each attempt's first router pass 27 to 41 minutes however few nets it
-  routed, so each revision's ECO stage takes more than one of the machine's
-  runs between stops.
+* ECO 1 and ECO 2 on the new base. ECO 1's netlist change on it passed its
+  own check (162 cells added, 16 removed, 32 new flip-flops), its repair
+  added or resized 3 cells, and its clear step moved 31 of the 165 new or
+  resized cells from under held clock wires; its route loop was stopped at
+  the machine's stop, so ECO 1's size and timing after its route are not
+  known yet ([run 037](runs/037_eco1_mended_base.rst)). Two faults of the
+  flow that this run found are mended: the netlist change's one gate in
+  front of an endpoint is now proved before it is taken (commit 5437fe2),
+  and a revision's clear step searches the rows within its 8 um reach
+  (commit cdc6e7a). ECO 2 waits for ECO 1's layout. On the machine of run
+  036 the base's ECO stage took six route attempts and about 9 hours, each
+  attempt's first router pass 27 to 41 minutes however few nets it routed,
+  so each revision's ECO stage takes more than one of the machine's runs
+  between stops.
 * `make signoff` from a clean checkout took about 9 hours 50 minutes alone
   on 8 threads in run 031, longer than the machine runs without a stop, so
   it has run in three pieces that resume by content
