@@ -73,11 +73,19 @@ moves and released nets as the wider copy::
     new or resized cells 165, moved cells 0, clock shapes on M1 and M2 55687
     cells under a clock wire moved 31
 
-Route attempt 1 then started on 8 threads. It was stopped before its end,
-so that no run was left going at the machine's stop; a later run takes the
-ECO stage up again from ``10_2_eco_unrouted.odb``, whose contents the
-netlist change, repair and clear steps above repeat exactly at a fixed
-thread count.
+Route attempt 1 then routed 697 nets, with 86,441 held, on 8 threads. Its first
+router pass took 30 minutes and left 3,153 markers, its second 124, and the
+third stopped on a pin of an existing scan flip-flop in lane 0's IFFT stage
+5, as attempts 1 and 2 of run 036 did in lane 1::
+
+    [ERROR DRT-1231] Pin u_engine/g_lane\[0\].u_lane/u_stage5/line\[743\]$_DFFE_PP_/SE does not have access point
+    Released 134 nets around pin u_engine/g_lane\[0\].u_lane/u_stage5/line\[743\]$_DFFE_PP_/SE
+
+The attempt took 61 minutes, from the end of the clear step to the end of
+the release. Attempt 2 was stopped a minute after it began, so that no run
+was left going at the machine's stop. A later run takes the loop up from
+attempt 2 on ``10_2_eco_unrouted.odb``, which the release wrote; the steps
+before repeat exactly at a fixed thread count.
 
 Not done
 --------

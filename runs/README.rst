@@ -471,7 +471,8 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 12,090
    * - 037
      - ECO 1's netlist change (one gate proved), repair and clear step (rows
-       within 8 um) on run 036's base; stopped in route attempt 1
+       within 8 um) on run 036's base; stopped after route attempt 1 (no
+       access to one scan pin, 134 nets released)
      - +117.4 (before the ECO)
      - 0
      - -2.1 (FF, before the ECO)

@@ -27,7 +27,7 @@ figures come from [run 036](runs/036_mended_base.rst): the mended RTL laid
 out from synthesis on the deeper clock tree with the flow at commit a5710e0,
 and `make signoff-base RECORD=1` at commit 0ae99d1, which changed no RTL or
 flow file. ECO 1 and ECO 2 are not yet laid out on this base (run 037
-stopped in ECO 1's route loop). Their columns
+stopped after ECO 1's first route attempt). Their columns
 still hold their layouts on the earlier base (run 018's layout, RTL from
 before the three changes, the earlier clock tree): ECO 1 from
 [run 027](runs/027_eco1_leaf.rst), with the flow at commit 652b2aa and
@@ -96,9 +96,9 @@ Open:
 * ECO 1 and ECO 2 on the new base. ECO 1's netlist change on it passed its
   own check (162 cells added, 16 removed, 32 new flip-flops), its repair
   added or resized 3 cells, and its clear step moved 31 of the 165 new or
-  resized cells from under held clock wires; its route loop was stopped at
-  the machine's stop, so ECO 1's size and timing after its route are not
-  known yet ([run 037](runs/037_eco1_mended_base.rst)). Two faults of the
+  resized cells from under held clock wires; its route loop was stopped
+  after its first attempt, which ended on a scan pin without access point,
+  so ECO 1's size and timing after its route are not known yet ([run 037](runs/037_eco1_mended_base.rst)). Two faults of the
   flow that this run found are mended: the netlist change's one gate in
   front of an endpoint is now proved before it is taken (commit 5437fe2),
   and a revision's clear step searches the rows within its 8 um reach
