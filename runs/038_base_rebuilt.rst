@@ -124,3 +124,52 @@ came out as run 037's: 13,238 of 13,238 endpoints with the patched function,
 401 nets to route and one clock leaf with new sinks; the gate in front of
 the fit's clock gate again had 29 matching nets and 2 proved.
 
+
+Rebuilt again at commit 1dc1728
+-------------------------------
+
+The build folder was lost with its machine once more. The base was rebuilt
+from an empty build folder in a clone at commit 1dc1728, with empty HOME and
+8 threads, on a new machine as slow as run 036's. Between commits 20226a1 and
+1dc1728 only the README and run records changed. Times are from the files'
+dates:
+
+==========================  ==============  ==============
+Stage, seconds or figure    This run        Again
+==========================  ==============  ==============
+Synthesis                   163             320
+Floorplan, grid             79              121
+Placement                   798             1,234
+Clock tree                  562             1,068
+Global route                813             1,053
+Detailed route              3,378           7,306
+Hold buffers, tree stage    3,819           3,819
+Hold buffers, global route  1,418           1,418
+Setup WNS SS, global route  +7.87 ps        +7.9 ps
+Router first pass markers   22,962          22,962
+Router violations           0               0
+Routed wire length          562,304 um      562,304 um
+Setup and hold WNS, route   +37.7, +3.1 ps  +37.7, +3.1 ps
+==========================  ==============  ==============
+
+The router's first pass took 37 minutes 49 seconds, as on run 036's machine.
+The ECO stage's reports before the repair (37.7, 4.7, 269.5, 3.1 ps and 57
+pins in ``func``; 703.2, -27.7, 790.2, -23.0 ps and 57 in ``shift``), the
+repair (171 cells, 297 nets) and the clear step (55,749 clock shapes, 39
+cells moved) came out as above. Attempt 1 began with::
+
+    Wiring held on 86428 nets; 561 nets to route
+
+make was stopped there, and a script outside the repository, written again
+from the recipe's text as ``make -n`` prints it, ran the releases of run
+036's two pins (110 and 141 nets again) and the recipe's loop from attempt
+3. Attempt 3 repeated run 036's: 812 nets routed, no violation left by the
+router, 25 new markers in the check, none set aside, and 38 nets released
+around them. It took 83 minutes, against 48 on run 038's machine.
+
+The loop was stopped 31 seconds into attempt 4, before the machine's stop,
+so that no run was left going; that attempt had written nothing. Its start,
+``10_2_eco_unrouted.odb`` after attempt 3's release, is kept in the build
+folder on this machine, and the loop goes on from attempt 4 there. The
+base's ECO stage, its slew stage, GDS and sign-off were not run again, so
+the signed-off figures above remain those of runs 036 and 038.

@@ -483,7 +483,9 @@ ideal. Each record in this folder gives the tool's lines behind its row.
    * - 038
      - run 036's base rebuilt from an empty build folder on a new machine,
        equal to it at every stage; route attempts 1 and 2 not run again,
-       their releases applied from run 036's pins
+       their releases applied from run 036's pins; rebuilt again at commit
+       1dc1728 on a slower machine, equal up to its ECO stage's route
+       attempt 4
      - +35.2
      - 0
      - +5.1
@@ -597,4 +599,6 @@ Records
 * ``038_base_rebuilt.rst``: run 036's base rebuilt from an empty build
   folder on a faster machine, every stage's figures equal to run 036's, the
   two route attempts that ended on a pin without access point replaced by
-  their releases, and the base's sign-off run again.
+  their releases, and the base's sign-off run again; its rebuild on a
+  further machine, as slow as run 036's, up to the ECO stage's route
+  attempt 4.

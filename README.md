@@ -98,16 +98,23 @@ Open:
   ECO stage reached its route loop
   ([run 037](runs/037_eco1_mended_base.rst)); its size and timing after
   routing are not known yet. On run 038's rebuilt base its steps up to
-  route attempt 2 came out the same, and the loop goes on from there. ECO 2 waits for ECO 1's layout. Each route attempt of
-  an ECO stage runs the router's passes over the whole die: on run 038's
-  machine one attempt took 37 to 48 minutes however few nets it routed, and
-  the base's ECO stage about 3 hours.
+  route attempt 2 came out the same. The build folders are kept only on
+  the machine, and when it was replaced again the base was rebuilt once
+  more at commit 1dc1728 with equal figures, up to the start of its ECO
+  stage's route attempt 4 ([run 038](runs/038_base_rebuilt.rst), section
+  Rebuilt again at commit 1dc1728); the loop goes on from there, and ECO 1
+  once the base's ECO stage ends. ECO 2 waits for ECO 1's layout. Each
+  route attempt of an ECO stage runs the router's passes over
+  the whole die: on run 038's machine one attempt took 37 to 48 minutes
+  however few nets it routed, and the base's ECO stage about 3 hours; on
+  run 036's machine that stage took 8 hours 54 minutes.
 * `make signoff` from a clean checkout took about 9 hours 50 minutes alone
   on 8 threads in run 031, longer than the machine runs without a stop, so
   it has run in three pieces that resume by content
   ([run 031](runs/031_clean_eco2.rst)). Machines of this kind differ in
-  speed: stages to detailed route took 3 hours 15 minutes in run 036 and 1
-  hour 37 minutes in run 038.
+  speed: stages to detailed route took 3 hours 15 minutes in run 036, 1
+  hour 37 minutes in run 038 and 3 hours 8 minutes when run 038's base was
+  rebuilt again.
   With every stage built it runs all three levels in one make call in about
   an hour ([run 032](runs/032_signoff_one_piece.rst)).
 * Flow changes since runs 027 and 028 that no signed-off revision has been
