@@ -67,13 +67,19 @@ ECO_CLEAR ?= rm -f $(BUILD)/reports/10_eco_drc_* $(BUILD)/reports/10_eco_check_a
 # markers after attempts 2 to 4, some on the same net twice.
 ECO_KEEP_ROUTED = cp $(1)/10_eco.odb $(1)/10_2_eco_unrouted.odb;
 
+# Every way out of a route loop but its end says why, with the tail of the log of the step that failed: the route or
+# check that stopped with no verdict (a crash or a kill leaves none), the last attempt, and a release or set-aside
+# step that failed. Arguments: the attempt's name, the step's log.
+ECO_LOOP_FAILED = { echo "$(1) $$attempt failed (exit code $$code), see $(2):"; tail -n 5 $(2); exit 1; }
+ECO_RELEASE_FAILED = { echo "$(1) $$attempt: the release failed, see $(2):"; tail -n 5 $(2); exit 1; }
+
 # A new marker of the check that the router made again unchanged, after its nets were released and routed once
 # more, is set aside for the sign-off's DRC (flow/eco_markers.py, run 025), and the loop ends when none is left.
 ECO_SET_ASIDE = if grep -q 'check of the routed layout found' $(2); then \
 		python3 flow/eco_markers.py --reports $(1)/reports --attempt $$attempt >> $(1)/reports/10_eco_violations.txt \
-			|| exit 1; \
+			|| { echo "$(3) $$attempt: setting aside the markers failed"; exit 1; }; \
 		tail -n 1 $(1)/reports/10_eco_violations.txt; \
-		[ -s $(1)/reports/10_eco_drc_$$attempt.rpt ] || { echo "route attempt $$attempt: every new marker set aside"; break; }; \
+		[ -s $(1)/reports/10_eco_drc_$$attempt.rpt ] || { echo "$(3) $$attempt: every new marker set aside"; break; }; \
 	fi;
 
 # Each mode is timed before and after in a session of its own, and every one runs before the verdict.
@@ -92,21 +98,24 @@ $(BUILD)/10_eco.odb: $(STAMPS)/eco
 	# The route, and the check of the whole layout after it, run again after each release of the nets around a pin
 	# without access, a remaining violation or a new marker, and the clock wiring must come out unchanged.
 	for attempt in 1 2 3 4 5 6 7 8; do \
-		ECO_STEP=route $(BACKEND) flow/eco.tcl > $(LOGS)/10_eco_$$attempt.log 2>&1 && \
-			ECO_STEP=check $(BACKEND) flow/eco.tcl >> $(LOGS)/10_eco_$$attempt.log 2>&1 && break; \
-		[ $$attempt -lt 8 ] || { tail -n 5 $(LOGS)/10_eco_$$attempt.log; exit 1; }; \
-		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(LOGS)/10_eco_$$attempt.log); \
+		log=$(LOGS)/10_eco_$$attempt.log; \
+		ECO_STEP=route $(BACKEND) flow/eco.tcl > $$log 2>&1 && ECO_STEP=check $(BACKEND) flow/eco.tcl >> $$log 2>&1; \
+		code=$$?; [ $$code -ne 0 ] || break; \
+		[ $$attempt -lt 8 ] || $(call ECO_LOOP_FAILED,route attempt,$$log); \
+		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
 		if [ -n "$$pin" ]; then \
 			echo "route attempt $$attempt: no access to $$pin"; \
-			ECO_STEP=release ECO_PIN="$$pin" $(BACKEND) flow/eco.tcl > $(LOGS)/10_eco_release_$$attempt.log 2>&1 || exit 1; \
-		elif grep -q 'detailed route left [0-9]* violations\|check of the routed layout found' $(LOGS)/10_eco_$$attempt.log; then \
+			ECO_STEP=release ECO_PIN="$$pin" $(BACKEND) flow/eco.tcl > $(LOGS)/10_eco_release_$$attempt.log 2>&1 || \
+				$(call ECO_RELEASE_FAILED,route attempt,$(LOGS)/10_eco_release_$$attempt.log); \
+		elif grep -q 'detailed route left [0-9]* violations\|check of the routed layout found' $$log; then \
 			cp $(BUILD)/reports/10_eco_drc.rpt $(BUILD)/reports/10_eco_drc_$$attempt.rpt; \
-			$(call ECO_SET_ASIDE,$(BUILD),$(LOGS)/10_eco_$$attempt.log) \
+			$(call ECO_SET_ASIDE,$(BUILD),$$log,route attempt) \
 			echo "route attempt $$attempt: $$(grep -c '^[[:space:]]*bbox' $(BUILD)/reports/10_eco_drc_$$attempt.rpt) violations left"; \
 			$(call ECO_KEEP_ROUTED,$(BUILD)) ECO_STEP=release ECO_DRC=$(BUILD)/reports/10_eco_drc_$$attempt.rpt $(BACKEND) flow/eco.tcl \
-				> $(LOGS)/10_eco_release_$$attempt.log 2>&1 || exit 1; \
+				> $(LOGS)/10_eco_release_$$attempt.log 2>&1 || \
+				$(call ECO_RELEASE_FAILED,route attempt,$(LOGS)/10_eco_release_$$attempt.log); \
 		else \
-			tail -n 5 $(LOGS)/10_eco_$$attempt.log; exit 1; \
+			$(call ECO_LOOP_FAILED,route attempt,$$log); \
 		fi; \
 	done
 	openroad -python scripts/compare_clock_wires.py $(CLOCK_WIRES_FROM) $(BUILD)/10_eco.odb \

@@ -127,22 +127,23 @@ $(BUILD)/10_eco_drive.odb: $(STAMPS)/eco_drive
 	fi; \
 	for attempt in 1 2 3 4 5 6; do \
 		log=$(LOGS)/10_eco_drive_$$attempt.log; \
-		ECO_STEP=route $(DRIVE_SESSION) flow/eco.tcl > $$log 2>&1 && \
-			ECO_STEP=check $(DRIVE_SESSION) flow/eco.tcl >> $$log 2>&1 && break; \
-		[ $$attempt -lt 6 ] || { tail -n 5 $$log; exit 1; }; \
+		ECO_STEP=route $(DRIVE_SESSION) flow/eco.tcl > $$log 2>&1 && ECO_STEP=check $(DRIVE_SESSION) flow/eco.tcl >> $$log 2>&1; \
+		code=$$?; [ $$code -ne 0 ] || break; \
+		[ $$attempt -lt 6 ] || $(call ECO_LOOP_FAILED,drive route attempt,$$log); \
 		pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
 		if [ -n "$$pin" ]; then \
 			echo "drive route attempt $$attempt: no access to $$pin"; \
 			ECO_STEP=release ECO_PIN="$$pin" $(DRIVE_SESSION) flow/eco.tcl > $(LOGS)/10_eco_drive_release_$$attempt.log 2>&1 \
-				|| exit 1; \
+				|| $(call ECO_RELEASE_FAILED,drive route attempt,$(LOGS)/10_eco_drive_release_$$attempt.log); \
 		elif grep -q 'detailed route left [0-9]* violations\|check of the routed layout found' $$log; then \
 			cp $(DRIVE)/reports/10_eco_drc.rpt $(DRIVE)/reports/10_eco_drc_$$attempt.rpt; \
-			$(call ECO_SET_ASIDE,$(DRIVE),$$log) \
+			$(call ECO_SET_ASIDE,$(DRIVE),$$log,drive route attempt) \
 			echo "drive route attempt $$attempt: $$(grep -c '^[[:space:]]*bbox' $(DRIVE)/reports/10_eco_drc_$$attempt.rpt) violations left"; \
 			$(call ECO_KEEP_ROUTED,$(DRIVE)) ECO_STEP=release ECO_DRC=$(DRIVE)/reports/10_eco_drc_$$attempt.rpt $(DRIVE_SESSION) flow/eco.tcl \
-				> $(LOGS)/10_eco_drive_release_$$attempt.log 2>&1 || exit 1; \
+				> $(LOGS)/10_eco_drive_release_$$attempt.log 2>&1 || \
+				$(call ECO_RELEASE_FAILED,drive route attempt,$(LOGS)/10_eco_drive_release_$$attempt.log); \
 		else \
-			tail -n 5 $$log; exit 1; \
+			$(call ECO_LOOP_FAILED,drive route attempt,$$log); \
 		fi; \
 	done; \
 	openroad -python scripts/compare_clock_wires.py $(CLOCK_WIRES_FROM) $(DRIVE)/10_eco.odb \
