@@ -212,7 +212,8 @@ if {$step eq "check"} {
 # Two things stop the route: DRT-1231 on a pin that a held wire leaves without access, and violations against held
 # wires, which the router cannot move. The signal nets of every cell within 2 um of the named pin, or of the cells
 # under a violation and the nets that it names, lose their wires, and the route runs again. Clock nets are never
-# released.
+# released. The router routes no held clock net, so a clock pin without access belongs to a leaf that a revision
+# routes again, and its neighbours' signal nets are released as for any other pin.
 if {$step eq "release"} {
     read_db $build_dir/10_2_eco_unrouted.odb
     set block [ord::get_db_block]
@@ -230,8 +231,13 @@ if {$step eq "release"} {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
         if {$inst eq "NULL"} { error "no instance for pin $pin" }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {[$net getSigType] eq "CLOCK"} { error "the router has no access to clock pin $pin" }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL"} { error "no pin [string range $pin [expr {$slash + 1}] end] on [$inst getName]" }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { error "pin $pin has no net" }
+        if {[$net getSigType] eq "CLOCK" && [$net getName] ni $clock_reroute} {
+            error "the router has no access to pin $pin of clock net [$net getName], which it does not route"
+        }
         set box [$inst getBBox]
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {2 * $units}]]
         set cause "pin $pin"
