@@ -1274,7 +1274,7 @@ class Eco:
         self.planned = {}
         failures = collections.Counter()
         self.unrectifiable = set()
-        for _ in range(8):
+        for round_number in range(1, 9):
             self.find_moves()
             if not self.moves:
                 return
@@ -1293,8 +1293,11 @@ class Eco:
             found = self.add_counterexamples(self.base, failed, "rectify", self.expansions())
             self.undo_moves()
             self.simulate()
-            self.say(f"Rectification: {len(failed)} endpoints failed their proof "
-                     f"({', '.join(sorted(key[1] for key in failed_keys)[:3])}), {found} counterexamples added")
+            # A round whose moves are not all proved is undone and tried again with the counterexamples; this is
+            # no failure of the netlist change, which fails only after the eighth round or in its final check.
+            self.say(f"Rectification round {round_number}: {len(failed)} of {len(keys)} endpoints not proved "
+                     f"({', '.join(sorted(key[1] for key in failed_keys)[:3])}); moves undone, {found} "
+                     f"counterexamples added for the next round")
         raise EcoError("rectification keeps failing its proof")
 
     def expansions(self):
