@@ -264,7 +264,8 @@ test-own-sims: $(BUILD)/final.odb
 # The base's sign-off runs beside its views and own checks (signoff-base). The ECO revisions follow, each built and
 # signed off in its tree with its own checks (signoff-eco1, signoff-eco2), and then the ECO revision's views (make -k,
 # so that a failed sign-off or own check of pab_eco2 does not stop them); they run even when the base fails, and any
-# failure fails the target.
+# failure fails the target. ECO 2 starts from ECO 1's final layout: where that layout was not made, ECO 2 and the views
+# are not tried, since they would only build ECO 1 again, for hours, to the same failure.
 .PHONY: signoff-base
 signoff-base: stages power-sources
 	$(SUBMAKE) --no-print-directory -k views-base $(OWN_CHECKS) > $(LOGS)/own_checks.log 2>&1 & own=$$!; \
@@ -277,6 +278,11 @@ signoff-base: stages power-sources
 signoff: stages power-sources
 	status=0; \
 	$(SUBMAKE) --no-print-directory signoff-base || { echo "pab failed its sign-off, own checks or views"; status=1; }; \
-	$(SUBMAKE) --no-print-directory signoff-eco1 || { echo "pab_eco1 failed its sign-off or own checks"; status=1; }; \
-	$(SUBMAKE) --no-print-directory -k signoff-eco2 views-eco || { echo "pab_eco2 failed its sign-off, own checks or views"; status=1; }; \
+	$(SUBMAKE) --no-print-directory signoff-eco1 || { echo "pab_eco1 failed its layout, sign-off or own checks"; status=1; }; \
+	if [ ! -f build/pab_eco1/tree/$(BUILD)/final.gds ]; then \
+		echo "pab_eco2 and its views not tried: pab_eco1 has no final layout (build/pab_eco1/tree/$(LOGS))"; status=1; \
+	else \
+		$(SUBMAKE) --no-print-directory -k signoff-eco2 views-eco || \
+			{ echo "pab_eco2 failed its sign-off, own checks or views"; status=1; }; \
+	fi; \
 	exit $$status
