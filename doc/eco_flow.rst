@@ -151,14 +151,19 @@ The route loop comes next:
    the cells under it, lose their wires. For a pin without access
    (DRT-1231), and for each marker that names no wired signal net, the nets
    of every cell within 2 um of it are released. Clock nets are never
-   released.
+   released. A clock pin without access is taken like any other pin when
+   its net is a leaf that the revision routes again; on a held clock net,
+   which the router does not route, it stops the step.
 
 There are at most eight attempts. Each keeps the previous attempt's
 result, so it routes only the released nets. ``flow/eco_markers.py`` sets
 aside a new marker that the router made again unchanged after its nets were
 released, into ``reports/10_eco_check_accepted.rpt``, for the sign-off's DRC
 to judge. A short is never set aside. The loop ends when no new marker is
-left. The base and the revisions run the same loop.
+left. The base and the revisions run the same loop. A loop that fails, at
+its last attempt, in a release or set-aside step, or in a route or check
+that stopped without a verdict, prints the attempt, the step, its exit
+code and the last lines of its log.
 
 After the loop ``scripts/compare_clock_wires.py`` compares the shapes of
 every clock net with the start's, and fails where one differs. The leaves

@@ -85,6 +85,19 @@ pass on the new base.
 
 Open:
 
+* `make signoff` from a clean checkout of commit 3dce3f9 exited with 2 on
+  two machines outside the runs recorded here: ECO 1's ECO stage failed in
+  its route loop, and ECO 2 and the ECO views failed after it. The loop
+  left without a word on the failing step, so the cause is not known, and
+  no run here has taken ECO 1's route loop past its first attempt on the
+  new base. Since commit fc24953 every way out of a route loop but its end
+  prints the attempt, the step, its exit code and its log's last lines.
+  Since commit 0f04387 a clock pin without access on a leaf that a revision
+  routes again frees its neighbours' nets; before, it stopped the release
+  step without a word in make's output. This case was found by reading the
+  step, and it is not known whether ECO 1 meets it. Since commit fdd091e
+  `make signoff` does not try ECO 2 when ECO 1 has no final layout, which
+  built ECO 1 a second time to the same failure.
 * Clock slew. In the signed-off revision layouts of runs 027 and 028, on
   the earlier base's tree, four leaf buffer inputs reach up to 80.3 ps at TT
   against the tree's 60 ps target, set by the far wire of one branch net
@@ -195,7 +208,7 @@ Closed:
 | Command | What it does |
 |---|---|
 | `make ci` | The test command. Model and flow-script tests and vectors, then every bench run and the sign-off command's function checks beside the flow through placement, with the stage and floorplan checks and their self-tests and `signoff run --early` |
-| `make signoff` | Every stage to GDS, the IR feed points, the base's views and own checks beside `signoff run signoff/pab.toml`, then both ECO revisions with their sign-off and own checks, and the ECO revision's views. It fails if any of them fails, and `RECORD=1` records each level's figures in `runs/signoff.csv` |
+| `make signoff` | Every stage to GDS, the IR feed points, the base's views and own checks beside `signoff run signoff/pab.toml`, then both ECO revisions with their sign-off and own checks, and the ECO revision's views; ECO 2 and the views are tried only when ECO 1's final layout was made. It fails if any of them fails, and `RECORD=1` records each level's figures in `runs/signoff.csv` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `eco`, `final` | Flow stages, each redone only when the content of its inputs changes |
 | `make views` | Hand-off views of the base in `build/pab/views` and of `pab_eco2` in `build/pab_eco2/tree/build/pab/views` |
 | `make signoff-base`, `eco1`, `eco2`, `signoff-eco1`, `signoff-eco2` | The base's sign-off with its views and own checks, a revision's layout in its tree, and its sign-off with its own checks |
