@@ -493,6 +493,17 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 0 (routing)
      - 85,512
      - 12,090
+   * - 039
+     - the base rebuilt with the ECO loop's failure messages and the
+       clock-pin release, equal to run 036 to detailed route and through
+       its ECO stage's route attempt 1 and its release (110 nets)
+     - +37.7 (before the ECO)
+     - 0
+     - +3.1 (FF, before the ECO)
+     - 0
+     - 0 (router, detailed route)
+     -
+     -
 
 Records
 -------
@@ -602,3 +613,7 @@ Records
   their releases, and the base's sign-off run again; its rebuild on a
   further machine, as slow as run 036's, up to the ECO stage's route
   attempt 4.
+* ``039_base_loop_messages.rst``: the ECO route loops' ways out that
+  printed nothing, the release of a clock pin on a leaf that a revision
+  routes again, and the base rebuilt from an empty build folder with them,
+  equal to run 036 up to its ECO stage's route attempt 2.

@@ -79,7 +79,7 @@ pass on the new base.
 
 | Level | Last finished layout, repeated in | RTL of that layout | Sign-off command | Release bars | Own checks |
 |---|---|---|---|---|---|
-| `pab` | run 036, flow at commit a5710e0; run 038 at commit 20226a1 | mended | SIGNOFF PASS | 28 passed, `record` 20 of 20, `release: true` | all pass |
+| `pab` | run 036, flow at commit a5710e0; run 038 at commit 20226a1; run 039 at commit b3ef61f up to its ECO stage's route attempt 2, not finished | mended | SIGNOFF PASS | 28 passed, `record` 20 of 20, `release: true` | all pass |
 | `pab_eco1` | run 027 on the earlier base, flow at commits 652b2aa and ec63c03; runs 030 and 032 | before the three changes | SIGNOFF PASS | 29 passed, `record` 21 of 21 | all pass but clock slew |
 | `pab_eco2` | run 028 on the earlier base, flow at commit ec63c03; runs 030 to 032 | before the three changes | SIGNOFF PASS | 29 passed, `record` 21 of 21 | all pass but clock slew |
 
@@ -112,11 +112,18 @@ Open:
   ([run 037](runs/037_eco1_mended_base.rst)); its size and timing after
   routing are not known yet. On run 038's rebuilt base its steps up to
   route attempt 2 came out the same. The build folders are kept only on
-  the machine, and when it was replaced again the base was rebuilt once
-  more at commit 1dc1728 with equal figures, up to the start of its ECO
-  stage's route attempt 4 ([run 038](runs/038_base_rebuilt.rst), section
-  Rebuilt again at commit 1dc1728); the loop goes on from there, and ECO 1
-  once the base's ECO stage ends. ECO 2 waits for ECO 1's layout. Each
+  the machine, which has come up new with an empty build folder three
+  times. The base was rebuilt at commit 1dc1728 up to its ECO stage's route
+  attempt 4 ([run 038](runs/038_base_rebuilt.rst), section Rebuilt again at
+  commit 1dc1728), and at commit b3ef61f, with the changed release step,
+  up to route attempt 2, equal to run 036 throughout
+  ([run 039](runs/039_base_loop_messages.rst)). Since `flow/eco.tcl`
+  changed at commit 0f04387, the base's signed-off layout of run 036
+  predates the flow's release step, and no base ECO stage has finished
+  with it. On a machine as slow as this one the base takes about 12 hours
+  from synthesis to the end of its ECO stage, longer than the machine runs
+  without a stop, so ECO 1's route loop can be reached only where the
+  build folder survives a stop. ECO 2 waits for ECO 1's layout. Each
   route attempt of an ECO stage runs the router's passes over
   the whole die: on run 038's machine one attempt took 37 to 48 minutes
   however few nets it routed, and the base's ECO stage about 3 hours; on
@@ -126,8 +133,8 @@ Open:
   it has run in three pieces that resume by content
   ([run 031](runs/031_clean_eco2.rst)). Machines of this kind differ in
   speed: stages to detailed route took 3 hours 15 minutes in run 036, 1
-  hour 37 minutes in run 038 and 3 hours 8 minutes when run 038's base was
-  rebuilt again.
+  hour 37 minutes in run 038, 3 hours 8 minutes when run 038's base was
+  rebuilt again and 2 hours 52 minutes in run 039.
   With every stage built it runs all three levels in one make call in about
   an hour ([run 032](runs/032_signoff_one_piece.rst)).
 * Flow changes since runs 027 and 028 that no signed-off revision has been
