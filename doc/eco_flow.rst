@@ -259,30 +259,32 @@ Revisions
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 26 24 24
+   :widths: 16 12 28 22 22
 
    * - Revision
-     - Model tests
-     - Function checks in its tree (commit aec1fe4)
-     - Netlist change (run 022)
+     - Model and flow tests, commit 0541297
+     - Function checks in its tree, commit 0541297 (run 040)
+     - Netlist change
      - Layout
    * - ``pab_eco1``, peak qualification
-     - 58 pass
-     - design, bench (12 runs), coverage and mutants pass, interval 1,024
-       cycles, latency 1,162
-     - 151 cells added (32 flip-flops, 22 cells sized for their load, 3
-       buffers), none moved, ``equiv`` and ``rtl`` pass on it
-     - Run 026 SIGNOFF FAIL (hold at a new flip-flop, clock slew at new
-       flip-flops, a testbench race), run 027 SIGNOFF PASS with 154 cells
-       added and none moved
+     - 72 pass
+     - design, bench (16 items), coverage (99.6% of lines, 98.7% of
+       branches) and mutants (29 of 30, 18 of 20) pass, interval 1,024
+       cycles, latency 1,162; the own testbench's 13 runs pass
+     - On the mended base: 162 cells added (32 flip-flops), 16 removed,
+       its own check passes (run 037)
+     - On the mended base: route loop not finished. On the earlier base
+       with the RTL from before the changes after the freeze: run 027
+       SIGNOFF PASS with 154 cells added and none moved
    * - ``pab_eco2``, scheduler priority
-     - 77 pass
-     - design, bench (12 runs), coverage and mutants pass, interval 1,024
-       cycles, latency 1,162
-     - 205 cells added (35 flip-flops) on ECO 1's change, none moved,
-       ``equiv`` and ``rtl`` pass on it
-     - Run 028 on run 027's layout, SIGNOFF PASS with 217 cells added and
-       none moved
+     - 92 pass
+     - design, bench (16 items), coverage (99.6% of lines, 98.7% of
+       branches) and mutants (29 of 30, 19 of 20) pass, interval 1,024
+       cycles, latency 1,162; the own testbench's 13 runs pass
+     - On the mended base: not run
+     - On the mended base: not run. On the earlier base with the RTL from
+       before the changes after the freeze: run 028 on run 027's layout,
+       SIGNOFF PASS with 217 cells added and none moved
 
 Runs 013 to 028 record how each rule above came about, and runs 027 and
 028 give each stage's figures and times on ECO 1 and ECO 2.

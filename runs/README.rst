@@ -504,6 +504,17 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      - 0 (router, detailed route)
      -
      -
+   * - 040
+     - run 039's base ECO stage resumed from route attempt 2, equal to run
+       036 through attempt 2 and its release (141 nets); both revisions'
+       function checks pass in their trees
+     - +37.7 (before the ECO)
+     - 0
+     - +3.1 (FF, before the ECO)
+     - 0
+     - 0 (router, detailed route)
+     -
+     -
 
 Records
 -------
@@ -617,3 +628,6 @@ Records
   printed nothing, the release of a clock pin on a leaf that a revision
   routes again, and the base rebuilt from an empty build folder with them,
   equal to run 036 up to its ECO stage's route attempt 2.
+* ``040_base_eco_resumed.rst``: both revisions' model tests, testbench runs
+  and function checks on their patches as they stand, and run 039's base
+  ECO stage resumed from route attempt 2 in its surviving build folder.

@@ -1,0 +1,72 @@
+Run 040: the base's ECO stage resumed, and the revisions' function checks
+=========================================================================
+
+Run 039's build folder survived the machine's stop. This run went on from
+it: the base's ECO stage from route attempt 2, in run 039's clone at commit
+b3ef61f, and beside it the revisions' own tests and the sign-off command's
+function checks in both revision trees at commit 0541297. Commit 0541297
+changed only the run records and the README after b3ef61f.
+
+Function checks of the revisions
+--------------------------------
+
+``make eco-trees`` built both trees, and in each ``make test-model bench
+NUM_CORES=4`` and ``make function SIGNOFF_CONFIG=signoff/<revision>.toml
+NUM_CORES=4`` ran with empty HOME, beside the base's route. These are the
+first runs of the revisions' function checks on the patches as they stand,
+``pab_eco2``'s with the mended reference after a reset, on top of the base
+RTL with both of its mends::
+
+    pab_eco1  model and flow tests  72 passed in 85.97s
+    pab_eco1  own testbench         13 runs, all PASS
+    PASS  design       14 of 14 items passed, 12 s
+    PASS  bench        16 of 16 items passed, 111 s
+    PASS  coverage     3 of 3 items passed, 112 s
+    PASS  mutants      2 of 2 items passed, 470 s
+            note: survivor 26 (all): rtl/pab_booth_pkg.sv:11: ...
+            note: survivor 90 (control): rtl/pab_regs.sv:228: 'state == LOG' stuck at 1, in the logic of u_regs.finish
+            note: survivor 108 (control): rtl/pab_spectrum_store.sv:145: ... in the logic of u_store.lane_valid
+    figures: ... bench_block_interval_cycles=1024 bench_result_latency_cycles=1162 ...
+
+    pab_eco2  model and flow tests  92 passed in 98.26s
+    pab_eco2  own testbench         13 runs, all PASS
+    PASS  design       14 of 14 items passed, 10 s
+    PASS  bench        16 of 16 items passed, 447 s
+    PASS  coverage     3 of 3 items passed, 451 s
+    PASS  mutants      2 of 2 items passed, 791 s
+            note: survivor 28 (all): rtl/pab_booth_pkg.sv:11: ...
+            note: survivor 108 (control): rtl/pab_spectrum_store.sv:145: ... in the logic of u_store.lane_valid
+    figures: ... bench_block_interval_cycles=1024 bench_result_latency_cycles=1162 ...
+
+Coverage from each ``report.json``: 99.6% of lines and 98.7% of branches in
+both. Mutants caught: 29 of 30 and 18 of 20 in ``pab_eco1``, 29 of 30 and
+19 of 20 in ``pab_eco2``. The lock check reads "not applicable" in a tree,
+which has no copy of the specification's limits beside it; the sign-off of
+a revision's layout compares its own limits. The survivors are those that
+the README lists for the base: the equivalent one in
+``rtl/pab_booth_pkg.sv``, the one that changes no output in
+``rtl/pab_regs.sv``, and the store's ``lane_valid`` reset, which our own
+RTL runs catch with a probe inside the design.
+
+The base's ECO stage
+--------------------
+
+The route loop went on from ``10_2_eco_unrouted.odb``, which attempt 1's
+release had written, by the recipe's own commands as ``make -n`` printed
+them with the loop starting at attempt 2, in a script that starts no
+attempt after a set hour, so that no attempt is left going at the
+machine's stop. Environment as in run 039: empty HOME, 8 threads.
+
+Route attempt 2 came out as run 036's: two full router passes (3,546 and
+133 markers), then a stop on a pin without access point of an existing
+scan flip-flop in lane 1's IFFT stage 3, and the release of the same 141
+nets around it::
+
+    Wiring held on 86318 nets; 671 nets to route
+    [ERROR DRT-1231] Pin u_engine/g_lane\[1\].u_lane/u_stage3/line\[119\]$_DFFE_PP_/SI does not have access point
+    route attempt 2: no access to u_engine/g_lane\[1\].u_lane/u_stage3/line\[119\]$_DFFE_PP_/SI
+    released 141 nets around pin u_engine/g_lane\[1\].u_lane/u_stage3/line\[119\]$_DFFE_PP_/SI
+
+It took 78 minutes, 34 and 34 of them in the two full passes and 6 in pin
+access, with the router at a peak of 33,055 MB. Attempt 3 began with 812 nets to route, as in
+run 036.
