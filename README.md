@@ -20,31 +20,29 @@ outlined with their pin edge in bold. No routing is drawn.
 ## Targets and results
 
 The RTL was frozen at commit 8dd87da and changed after the freeze for three
-defects: the APB crossing's outcome when a core reset meets an access and the
-capture's block start in the base (commits ba82613 and 29d95b3), and the fit's
-reference after a reset in `pab_eco2`'s patch (commit 3dc88dc). The base's
-figures come from [run 036](runs/036_mended_base.rst): the mended RTL laid
+defects: the APB crossing's outcome when a core reset meets an access and
+the capture's block start in the base (commits ba82613 and 29d95b3), and the
+fit's reference after a reset in `pab_eco2`'s patch (commit 3dc88dc). The
+base's column is [run 036](runs/036_mended_base.rst): the mended RTL laid
 out from synthesis on the deeper clock tree with the flow at commit a5710e0,
 and `make signoff-base RECORD=1` at commit 0ae99d1, which changed no RTL or
-flow file. [Run 038](runs/038_base_rebuilt.rst) rebuilt that layout from an
-empty build folder at commit 20226a1 on a new machine, with every stage's
-figures equal to run 036's, and ran its sign-off again. ECO 1 and ECO 2 are not yet laid out on this base (run 037
-stopped after ECO 1's first route attempt). Their columns
-still hold their layouts on the earlier base (run 018's layout, RTL from
-before the three changes, the earlier clock tree), so all three defects
-stay open at the two revisions' levels: both signed-off revision layouts
-hold the APB acknowledge that a core reset cuts and the capture's block
-start, and `pab_eco2`'s also gives no fit while every block's start
-subcarrier is unlocked or has dropped since the reset. ECO 1 comes from
-[run 027](runs/027_eco1_leaf.rst), with the flow at commit 652b2aa and
-resumed at ec63c03, and ECO 2 from [run 028](runs/028_eco2.rst), with the
-flow at commit ec63c03 and the views at 7f0897f; runs 029 to 031 rebuilt
-them byte for byte from a clean checkout of commit eb96485. Since commit
-8d34c74 the flow builds the deeper clock tree, so `make signoff` at this
-commit does not rebuild those two layouts. Timing is at the slow corner (SS,
-0.63 V, 100 C) in the `func` mode with the specification's 5% derates, 10%
-on the SRAM macros, 27 ps setup and 8 ps hold uncertainty, unless a row says
-otherwise. Figures that rest on the SRAMs' typical-only view are estimates.
+flow file; [run 038](runs/038_base_rebuilt.rst) rebuilt it at commit 20226a1
+with equal figures. The revisions' columns are their layouts on the earlier
+base: ECO 1 from [run 027](runs/027_eco1_leaf.rst), with the flow at commits
+652b2aa and ec63c03, and ECO 2 from [run 028](runs/028_eco2.rst), with the
+flow at commit ec63c03 and the views at 7f0897f. A clean checkout of commit
+eb96485 rebuilds both byte for byte (runs 029 to 031); the flow at this
+commit builds the deeper clock tree and does not. Those two layouts hold the
+RTL from before the three changes, so all three defects are open at the
+revisions' levels: both hold the APB acknowledge that a core reset cuts and
+the capture's block start, and `pab_eco2`'s gives no fit while every block's
+start subcarrier is unlocked or has dropped since the reset. No layout of
+either revision on the mended base has been finished.
+
+Timing is at the slow corner (SS, 0.63 V, 100 C) in the `func` mode with
+the specification's 5% derates, 10% on the SRAM macros, 27 ps setup and 8 ps
+hold uncertainty, unless a row says otherwise. Figures that rest on the
+SRAMs' typical-only view are estimates.
 
 | Target | Specification | Base, run 036 | ECO 1 on the earlier base, run 027 | ECO 2 on the earlier base, run 028 |
 |---|---|---|---|---|
@@ -68,36 +66,31 @@ otherwise. Figures that rest on the SRAMs' typical-only view are estimates.
 
 ## What is closed and what is open
 
-The block is not signed off, and release 1.0 is not declared. The base with
-the mended RTL passes the sign-off command and every own check on its new
-layout (run 036). ECO 1 and ECO 2 still have to be laid out on that base and
-signed off; their signed-off layouts rest on the earlier base, whose clock
-tree misses our own clock slew check at four leaf buffer inputs. The design
-counts as signed off only when the command and our own checks pass together
-at every level, so the miss stands in `signoff/pending` until both revisions
-pass on the new base.
+The block is not signed off, and release 1.0 is not declared. It counts as
+signed off only when the sign-off command and our own checks pass together
+at every level. The base passes both on run 036's layout. Both revisions
+pass the command on their layouts on the earlier base, whose clock tree
+misses our own clock slew check at four leaf buffer inputs; that miss stays
+in `signoff/pending` until both revisions pass on the mended base.
 
 | Level | Last finished layout, repeated in | RTL of that layout | Sign-off command | Release bars | Own checks |
 |---|---|---|---|---|---|
-| `pab` | run 036, flow at commit a5710e0; run 038 at commit 20226a1; run 039 at commit b3ef61f up to its ECO stage's route attempt 2, not finished | mended | SIGNOFF PASS | 28 passed, `record` 20 of 20, `release: true` | all pass |
+| `pab` | run 036, flow at commit a5710e0; run 038 at commit 20226a1 | mended | SIGNOFF PASS | 28 passed, `record` 20 of 20, `release: true` | all pass |
 | `pab_eco1` | run 027 on the earlier base, flow at commits 652b2aa and ec63c03; runs 030 and 032 | before the three changes | SIGNOFF PASS | 29 passed, `record` 21 of 21 | all pass but clock slew |
 | `pab_eco2` | run 028 on the earlier base, flow at commit ec63c03; runs 030 to 032 | before the three changes | SIGNOFF PASS | 29 passed, `record` 21 of 21 | all pass but clock slew |
 
 Open:
 
-* `make signoff` from a clean checkout of commit 3dce3f9 exited with 2 on
-  two machines outside the runs recorded here: ECO 1's ECO stage failed in
-  its route loop, and ECO 2 and the ECO views failed after it. The loop
-  left without a word on the failing step, so the cause is not known, and
-  no run here has taken ECO 1's route loop past its first attempt on the
-  new base. Since commit fc24953 every way out of a route loop but its end
-  prints the attempt, the step, its exit code and its log's last lines.
-  Since commit 0f04387 a clock pin without access on a leaf that a revision
-  routes again frees its neighbours' nets; before, it stopped the release
-  step without a word in make's output. This case was found by reading the
-  step, and it is not known whether ECO 1 meets it. Since commit fdd091e
-  `make signoff` does not try ECO 2 when ECO 1 has no final layout, which
-  built ECO 1 a second time to the same failure.
+* `make signoff` from a clean checkout does not pass at this commit, since
+  no run has finished ECO 1's layout on the mended base. At commit 3dce3f9
+  it exited with 2 on two machines outside the runs recorded here, in ECO
+  1's route loop, whose failing step that flow left unprinted; that cause
+  is not known. The route loops now print the attempt, the step, its exit
+  code and the last lines of its log wherever they stop before their end,
+  a clock pin without access on a leaf that a revision routes again frees
+  its neighbours' signal nets, and `make signoff` fails without trying ECO
+  2 and the ECO views when ECO 1 leaves no final layout. Whether ECO 1's
+  loop now comes to its end is known only from a run that takes it there.
 * Clock slew. In the signed-off revision layouts of runs 027 and 028, on
   the earlier base's tree, four leaf buffer inputs reach up to 80.3 ps at TT
   against the tree's 60 ps target, set by the far wire of one branch net
@@ -106,50 +99,44 @@ Open:
   at every corner and in both modes on the base's final layout, 42.2 ps
   worst at TT ([run 036](runs/036_mended_base.rst)). The row in
   `signoff/pending` stays until both revisions pass on that base.
-* ECO 1 and ECO 2 on the new base. ECO 1's netlist change on it passes
+* ECO 1 and ECO 2 on the mended base. ECO 1's netlist change on it passes
   its own check (162 cells added, 16 removed, 32 new flip-flops), and its
-  ECO stage reached its route loop
-  ([run 037](runs/037_eco1_mended_base.rst)); its size and timing after
-  routing are not known yet. On run 038's rebuilt base its steps up to
-  route attempt 2 came out the same. The build folders are kept only on
-  the machine, which has come up new with an empty build folder three
-  times. The base was rebuilt at commit 1dc1728 up to its ECO stage's route
-  attempt 4 ([run 038](runs/038_base_rebuilt.rst), section Rebuilt again at
-  commit 1dc1728), and at commit b3ef61f, with the changed release step,
-  up to route attempt 2, equal to run 036 throughout
-  ([run 039](runs/039_base_loop_messages.rst)). Since `flow/eco.tcl`
-  changed at commit 0f04387, the base's signed-off layout of run 036
-  predates the flow's release step, and no base ECO stage has finished
-  with it. On a machine as slow as this one the base takes about 12 hours
+  ECO stage stopped in its route loop after attempt 1
+  ([run 037](runs/037_eco1_mended_base.rst)), so its size and timing after
+  routing are not known. ECO 2 waits for ECO 1's layout. Both revisions'
+  patches pass their model tests, their testbench runs and the sign-off
+  command's function checks in their trees at commit 0541297
+  ([run 040](runs/040_base_eco_resumed.rst)).
+* The base at this commit. `flow/eco.tcl`, an input of the base's ECO stage,
+  differs from run 036's in its release step, so `make` builds the base's
+  ECO stage again, and no such build has come to its end. The rebuild of
+  runs 039 and 040 is equal to run 036 through route attempt 2 and its
+  release.
+* Run time. The build folder is kept only on the machine, which has come up
+  new with an empty build folder three times and kept it once. On a machine
+  as slow as that of runs 036, 039 and 040, the base takes about 12 hours
   from synthesis to the end of its ECO stage, longer than the machine runs
-  without a stop, so ECO 1's route loop can be reached only where the
-  build folder survives a stop. ECO 2 waits for ECO 1's layout. Each
-  route attempt of an ECO stage runs the router's passes over
-  the whole die: on run 038's machine one attempt took 37 to 48 minutes
-  however few nets it routed, and the base's ECO stage about 3 hours; on
-  run 036's machine that stage took 8 hours 54 minutes.
-* `make signoff` from a clean checkout took about 9 hours 50 minutes alone
-  on 8 threads in run 031, longer than the machine runs without a stop, so
-  it has run in three pieces that resume by content
-  ([run 031](runs/031_clean_eco2.rst)). Machines of this kind differ in
-  speed: stages to detailed route took 3 hours 15 minutes in run 036, 1
-  hour 37 minutes in run 038, 3 hours 8 minutes when run 038's base was
-  rebuilt again and 2 hours 52 minutes in run 039.
-  With every stage built it runs all three levels in one make call in about
+  without a stop, so ECO 1's route loop is reached only where the build
+  folder survives a stop. Each route attempt of an ECO stage runs the
+  router's first two passes over the whole die, about 35 minutes each
+  however few nets it routes, so one attempt takes 66 to 101 minutes there
+  (runs 036 and 040) and 37 to 48 minutes on run 038's machine. Stages to
+  detailed route took 3 hours 15 minutes in run 036, 1 hour 37 minutes in
+  run 038 and 2 hours 52 minutes in run 039. `make signoff` from a clean
+  checkout took about 9 hours 50 minutes on 8 threads in run 031, in three
+  pieces that resume by content ([run 031](runs/031_clean_eco2.rst)), and
+  with every stage built it runs all three levels in one make call in about
   an hour ([run 032](runs/032_signoff_one_piece.rst)).
-* Flow changes since runs 027 and 028 that no signed-off revision has been
-  through yet. The ECO release gives each marker its own margin, so a
-  marker on a held net no longer hides one on a new net (commit 7ff2870).
-  The ECO stage adds the module levels of a netlist change's cells before it
-  reads parasitics (commit ea00027). ECO 2's netlist change gives new loads
-  on an existing net a buffer of their own where they are more than four and
-  over a quarter of its load, which keeps its 18 new reset inputs off
-  `core_rst` and the block's critical path, 209 cells instead of 205 (commit
-  404d195). The base's layout of run 036 has been through the release's
-  margins, the clear step in its own ECO stage (commit be3d056) and the
-  deeper tree, whose spacing rule reached only the H-tree's upper levels,
-  not the branch nets that its comment names
-  ([run 034](runs/034_clock_tree_trial.rst), section Not done).
+* Flow rules that the signed-off revision layouts of runs 027 and 028 have
+  not been through: the ECO release's margin for each marker, so that a
+  marker on a held net does not hide one on a new net; the module levels
+  that the ECO stage adds for a netlist change's cells before it reads
+  parasitics; the buffer that ECO 2's netlist change gives new loads on an
+  existing net where they are more than four and over a quarter of its
+  load, which keeps its 18 new reset inputs off `core_rst` and the block's
+  critical path (209 cells instead of 205); the revision's clear step; and
+  the deeper clock tree. The base's layout of run 036 has been through all
+  of these that apply to it but the release step for a clock pin.
 * Five mutants of the sign-off's draw on the mended base RTL survive (run
   of `make function` at commit 0644f4e): the fit's gate enable
   (`rtl/pab_fit.sv:138`, two), lane 1's gate enable (`rtl/pab_lane.sv:73`),
@@ -206,9 +193,9 @@ Closed:
   pins and outline frozen, 154 and 217 cells added and none moved (runs 027
   and 028), and the `lock_status` path of `pab_eco2` timed on its layout
   (integration notes, section ECO revisions).
-* CI (`.ci/run`, which calls `make ci`) passed in 29 minutes at the landing
-  of commit 331b404, and `.ci/run` passed in 20 minutes on a fresh clone of
-  commit 0bec0b8 with an empty HOME, beside the base's ECO stage.
+* CI (`.ci/run`, which calls `make ci`) passed in 35 minutes at the landing
+  of commit 0541297, and in 39 minutes on a fresh clone of that commit with
+  an empty HOME.
 
 ## Build and sign-off
 
