@@ -68,5 +68,43 @@ nets around it::
     released 141 nets around pin u_engine/g_lane\[1\].u_lane/u_stage3/line\[119\]$_DFFE_PP_/SI
 
 It took 78 minutes, 34 and 34 of them in the two full passes and 6 in pin
-access, with the router at a peak of 33,055 MB. Attempt 3 began with 812 nets to route, as in
-run 036.
+access, with the router at a peak of 33,055 MB. Attempt 3 began with 812
+nets to route, as in run 036.
+
+Route attempt 3 routed those 812 nets to no router violation (3,680, 140
+and 54 markers after its first three passes, none at its end, 562,383 um of
+wire), and the check of the whole layout then found 25 markers that the
+start lacks, as in run 036: 15 end-of-line keep-out, 6 corner spacing, 3
+metal spacing and 1 end-of-line spacing, on M2 and M3, on nets of lane 1's
+IFFT stages 1, 3 and 4 and its second twiddle unit. None was made again
+unchanged, so none was set aside, and the release freed 38 nets around
+them::
+
+    held nets 86177, routed nets 812
+    router violations 0
+    new markers in the check of the whole layout 25
+    attempt 3: 25 new markers, 0 set aside, 25 left; 0 set aside in all
+    route attempt 3: 25 violations left
+    released 38 nets around 25 violations
+
+It took 99 minutes, against 101 in run 036, whose figure includes a
+restart.
+
+Route attempt 4 routed the 38 nets to no router violation (374, 3 and 1
+markers after its first three passes), and the check found 20 new markers.
+Eight of them, six end-of-line keep-out and two metal spacing markers on
+M3, four on a net of lane 1's IFFT stage 3 (``u_stage3/net2360``) and four
+on one of its second twiddle unit (``u_second_twiddle/net2911``), were made
+again unchanged after their nets had been released, so they were set aside
+for the sign-off's DRC (``reports/10_eco_check_accepted.rpt``). The
+release freed 9 nets around the other 12: 9 end-of-line keep-out, 1
+corner spacing, 1 metal spacing and 1 end-of-line spacing, on nets of lane
+1's IFFT stages 3 and 4 and its second twiddle unit. All as in run 036::
+
+    Wiring held on 86951 nets; 38 nets to route
+    attempt 4: 20 new markers, 8 set aside, 12 left; 8 set aside in all
+    route attempt 4: 12 violations left
+    released 9 nets around 12 violations
+
+It took 71 minutes, against 87 in run 036.
+
