@@ -108,3 +108,28 @@ corner spacing, 1 metal spacing and 1 end-of-line spacing, on nets of lane
 
 It took 71 minutes, against 87 in run 036.
 
+Route attempt 5 routed the 9 nets to no router violation (80, 1 and 1
+markers after its first three passes). Of the check's 12 new markers, 11
+were made again unchanged and set aside, 19 in all; the one left, a corner
+spacing marker between ``net5292`` and a net of lane 1's second twiddle
+unit, had 5 nets released around it, as in run 036::
+
+    Wiring held on 86980 nets; 9 nets to route
+    attempt 5: 12 new markers, 11 set aside, 1 left; 11 set aside in all
+    route attempt 5: 1 violations left
+    released 5 nets around 1 violations
+
+It took 80 minutes, against 66 in run 036.
+
+Where it stopped
+----------------
+
+The script started no attempt after attempt 5, so that no run was left
+going at the machine's stop. The start of attempt 6,
+``10_2_eco_unrouted.odb`` after attempt 5's release, stays in the build
+folder on this machine, with the reports of attempts 1 to 5. In run 036
+attempt 6 routed 5 nets and set aside its 11 markers, which ended the loop.
+Attempt 6, the clock wire comparison and the reports after the loop, the
+slew stage and GDS, the base's sign-off, and ECO 1 and ECO 2 on them were
+not run; the base's signed-off figures remain those of runs 036 and 038.
+

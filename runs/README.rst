@@ -506,7 +506,7 @@ ideal. Each record in this folder gives the tool's lines behind its row.
      -
    * - 040
      - run 039's base ECO stage resumed from route attempt 2, equal to run
-       036 through attempt 4 and its release (9 nets, 8 markers set
+       036 through attempt 5 and its release (5 nets, 19 markers set
        aside); both revisions' function checks pass in their trees
      - +37.7 (before the ECO)
      - 0

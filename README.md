@@ -110,8 +110,8 @@ Open:
 * The base at this commit. `flow/eco.tcl`, an input of the base's ECO stage,
   differs from run 036's in its release step, so `make` builds the base's
   ECO stage again, and no such build has come to its end. The rebuild of
-  runs 039 and 040 is equal to run 036 through route attempt 4 and its
-  release.
+  runs 039 and 040 is equal to run 036 through route attempt 5 and its
+  release; attempt 6, which ended run 036's loop, is still to run.
 * Run time. The build folder is kept only on the machine, which has come up
   new with an empty build folder three times and kept it once. On a machine
   as slow as that of runs 036, 039 and 040, the base takes about 12 hours
